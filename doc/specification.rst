@@ -1,0 +1,317 @@
+Specification of the interleave calibrator
+==========================================
+
+The interleave calibrator measures how the 12 slices of one time-interleaved converter differ from each other and sends the
+corrector an offset, a gain and a 256-entry residual table for each slice. It collects a code histogram per slice, sums the
+slices into an ensemble histogram, and takes each slice's error at every code from the difference between its cumulative
+histogram and the ensemble's. A least-squares line over a programmed window gives offset and gain, and what the line leaves is
+the residual INL.
+
+The block is ``interleave_cal``, flat, in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). It holds about 50,000 cells and 13 SRAM
+macros. The ports, packets, registers and number formats are in "Interface of the interleave calibrator", which is the
+reference for verification. This note covers how the block is built.
+
+Data flow
+---------
+
+#. The tap registers capture 12 codes per clk_smp cycle next to their pins.
+#. Each histogram lane counts its slice's code in a 64x64 two-port macro, four 16-bit bins a word.
+#. At the end of accumulation the ensemble builder reads word w of all 12 macros together, adds the unmasked slices bin by
+   bin, keeps a running cumulative count, and writes both into the 64x256 ensemble macro.
+#. The interpolation lanes then compute each code's error for one slice per pass and write the errors back over that
+   slice's histogram, four to a word. They also sum the error and code times error over the fit window.
+#. The fit solver turns each slice's sums into offset and gain. The formatter reads the slice's errors back, subtracts the
+   line, and sends the header and 64 residual words to the outbound link.
+#. Commands arrive on the inbound link, and the sequencer steps each run through clear, accumulate and calibrate.
+
+Clocks and modes
+----------------
+
+=========== ================== ========= =================== ====================================================
+Clock       Source             Period    Setup uncertainty   Drives
+=========== ================== ========= =================== ====================================================
+clk_smp     converter          888.889   26.667 ps           tap, lanes, ensemble, interpolation, fit, formatter,
+                                                             decoder, sequencer, FIFO sides
+clk_fab     chip PLL           1000 ps   30 ps               both links and their FIFO sides
+scan_clk    tester             10 ns     300 ps              every scan register in shift
+=========== ================== ========= =================== ====================================================
+
+Hold uncertainty is 8 ps for every clock. clk_smp and clk_fab are asynchronous to each other and meet only in the two link
+FIFOs and the reset synchronizers. The constraints define exactly these three clocks. clk_smp and clk_fab are defined in
+every mode, because the clock controllers count functional cycles in shift too.
+
+=========== ========= ======== ==================================== ======================================================
+Mode        test_mode scan_en  Timed clocks                         Paths between clk_smp and clk_fab
+=========== ========= ======== ==================================== ======================================================
+func        0         0        clk_smp, clk_fab                     FIFO and synchronizer paths with a bounded max delay
+shift       1         1        scan_clk on both trees, and the      none (functional data paths are off)
+                               fast clocks on the controllers
+capture     1         0        clk_smp, clk_fab at full rate        false, since one domain pulses per trigger
+=========== ========= ======== ==================================== ======================================================
+
+Clock controller
+~~~~~~~~~~~~~~~~
+
+Each fast domain has its own controller, whose output is the root of that domain's tree. It holds an integrated clock gate
+on the functional clock and a 2:1 clock mux against scan_clk.
+
+- Functional mode: the gate is open and the mux passes the functional clock.
+- Shift: the mux passes scan_clk.
+- Capture: when scan_en falls in test mode, the controller synchronizes the falling edge into its own domain (two flops) and
+  opens its gate for exactly two functional cycles, launch and capture, but only when ``test_domain`` selects it. The other
+  domain's gate stays closed.
+
+The tester holds scan_clk low when it drops scan_en, and the gate is closed at that moment, so the mux switches between two
+low inputs and makes no short pulse. The controller's counter and synchronizer flops are not on a scan chain, because they
+must keep counting through shift.
+
+The gate stays at the root. An earlier plan moved the capture window into the unit gates when the insertion budget was
+missed, but the tap registers, the decoder, the sequencer, the FIFOs and all of clk_fab have no unit gate, so they would see
+a free-running clock in capture. That fallback is removed, and any insertion missed is recovered in the trunk and leaves.
+
+Unit clock gates
+~~~~~~~~~~~~~~~~
+
+There is one gate per histogram lane, one per interpolation lane, one for the ensemble builder and one for the fit solver and
+formatter, each with its test enable on scan_en. A histogram lane's gate is open in clear, and in the other phases of a run when
+its slice is unmasked. Every unit gate is forced open while its domain is in reset, so that registers behind a closed gate
+still see the reset edges.
+
+Resets
+------
+
+There are two reset pins, ``rst_smp_n`` and ``rst_fab_n``. Either one resets the whole block, since the link FIFOs and the
+run span both domains. No register has an asynchronous clear, because ASAP7's scan flops have none. Each domain instead
+passes both pins through its own two-flop synchronizers and resets its registers synchronously.
+
+- clk_fab: the synchronized "both pins high" signal (s2) feeds a chain of eight flops (s3 to s10). The links are open only
+  while s2 to s10 are all high, and ``in_ready`` and ``out_valid`` are flops that load 0 when the links are closed. The
+  clk_fab logic resets from s3, one edge after the links close, and leaves reset before they reopen.
+- clk_smp: the synchronized signal feeds a chain of five flops, and the last one resets the clk_smp logic. That is at least
+  six clk_smp periods (5.33 ns) after the pin falls.
+
+The links therefore close on a clk_fab edge, which the neighbours' flops can sample cleanly, and before any logic behind them
+enters reset. In test mode a mux bypasses the synchronizers, so the tester drives reset directly.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The minimum low pulse on either pin is 16 ns. We derive it from the worst case of each step:
+
+============================================================ ==========
+Step                                                         Time
+============================================================ ==========
+clk_smp: synchronizer (2 edges, one more if metastable) and   8 edges,
+five chain flops, until its core reset is asserted           7.1 ns
+Core reset seen by gated registers: gate opens on the next    2 edges,
+edge, and the reset is sampled on the one after              1.8 ns
+FIFO pointers of both sides and their synchronizer copies     3 edges,
+cleared while both domains are in reset                      3.0 ns
+Total before the pin may rise                                11.9 ns
+============================================================ ==========
+
+The clk_fab side is faster on assertion (five edges, 5 ns), so the clk_smp chain sets the figure. We round up to 16 ns to
+leave a third in hand for clock edges that fall just after the pin. Every pipeline's valid bits are cleared directly by the
+reset, so a deep pipeline, such as the 18-stage divider, sets no longer minimum.
+
+Units
+-----
+
+==================== ======================= ======= =================================================================
+Unit                 Module                  Count   Role
+==================== ======================= ======= =================================================================
+tap ingress          tap_ingress             1       pin registers for the 97 tap bits
+histogram lane       hist_lane, hist_ram     12      256 saturating 16-bit bins in a fakeregfile_64x64
+ensemble builder     ensemble_builder,       1       ensemble and cumulative counts into a fakeram7_64x256
+                     ensemble_ram
+interpolation lane   interp_lane             4       per-code error by division, error write-back, fit sums
+fit solver           fit_solver              1       offset and gain per slice
+formatter            table_formatter         1       table, status and reply words into the outbound FIFO
+packet decoder       packet_decoder          1       commands and registers
+sequencer            sequencer               1       clear, accumulate and calibrate
+link FIFOs           async_fifo              2       inbound clk_fab to clk_smp, outbound clk_smp to clk_fab
+link registers       link_inbound,           1 each  pin registers, in_ready, output register
+                     link_outbound
+wrappers             clock_gate, clock_mux,          every clock gate, clock mux and synchronizer
+                     clock_controller,
+                     synchronizer, reset_sync
+==================== ======================= ======= =================================================================
+
+Histogram lane
+~~~~~~~~~~~~~~
+
+Word w = code[7:2] holds bins 4w to 4w+3. Counting the tap register's capture as edge 1:
+
+============ =========================================================
+Edge         Step
+============ =========================================================
+1            tap register captures the code
+2            lane select register, which drives the read address
+3            macro samples the read address
+4            read data registered
+5            updated word registered
+6            macro writes the updated word
+============ =========================================================
+
+A new code whose word matches an older entry whose update has not yet been registered merges into the youngest such entry,
+adding to its per-bin hit count, and leaves a bubble, so an entry carries one to three hits per bin. At update the base word
+is the read data, unless a write that the entry's read could not see (one at or after its read edge) holds the same word, in
+which case the youngest such write is forwarded. Each bin adds its hits with saturation at 65535, and a sticky flag per slice
+records saturation. The loop from the write register through the word compare, the forward mux and the add back into the
+write register is one cycle by design, and it is the first path we time. The macro model flags a read and a write of one word
+at the same edge, and the design never relies on either order.
+
+The lane's macro has other users in other phases: the clear (a zero word per cycle), the ensemble pass, the interpolation
+pass of its slice (read, and error write-back) and the formatter's residual read. The top multiplexes their requests, which
+are exclusive by construction, and an RTL assertion checks that. A read request reaches its data three cycles later through
+an address register, the macro and a data register.
+
+Ensemble builder
+~~~~~~~~~~~~~~~~
+
+In the ensemble pass all 12 lanes read word w together, one word per cycle. The registered read data (768 bits) enters an
+adder tree that follows the floorplan: neighbouring slices are summed in pairs beside their macros, then quads, then the
+three quads near the ensemble macro, with one register level per stage. A masked slice adds zero. Word totals are formed
+first, so the running cumulative count needs one 28-bit add per cycle, and the prefix within a word comes a stage later.
+Each word of the ensemble macro holds four bins, each as a 20-bit ensemble count and a 28-bit cumulative count. The pass takes
+64 reads and about eight cycles of fill. During the interpolation passes the ensemble macro serves a broadcast read with the
+same three-cycle latency as the lanes.
+
+Interpolation lane
+~~~~~~~~~~~~~~~~~~
+
+With G = 12 / ``INTERP_LANES``, lane i serves slices iG to iG+G-1, one per pass, and sits above that group of macros. All
+lanes run in lockstep over the 256 codes, reading one slice word and the broadcast ensemble word every four cycles. A lane
+keeps the slice's running cumulative count and divides (M times that count, minus the ensemble's, times 64) by the ensemble
+count. The divider first compares the dividend's magnitude with the divisor shifted by 15 to find the clamp, then runs one
+restoring stage a quotient bit, one subtract per stage, for one quotient per cycle. Errors are written back over the slice's
+own histogram, which is no longer needed. The lane also accumulates the slice's fit sums over the window, skipping empty
+codes, into a double buffer, so the solver can read one slice's sums while the lane accumulates the next.
+
+A pass may start only when the solver has taken every sum in the buffer that the pass will reuse. Without that rule a
+corrector that holds ``out_ready`` low for a few hundred cycles would let the third pass overwrite sums that the solver has
+not read yet, and two slices would get wrong tables without any error.
+
+Fit solver and formatter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Empty codes follow from the ensemble count, so they are the same for every slice. The count of valid codes in the window,
+the sums of x and x squared and the denominator are therefore formed once per run, from the bins that the ensemble builder
+writes. Per slice the solver forms four products and two divisions with a pipelined multiplier and a radix-4 divider, in at
+most 64 cycles, so the four slices of a pass fit inside one 280-cycle pass. It holds one result for the formatter and takes
+the next slice's sums only when that result has gone.
+
+The formatter reads one slice's errors from its macro at one word per cycle, in fit order, while the lanes run the next pass
+on other macros. It forms four residuals a cycle as the line at x, x+1, x+2 and x+3, stepping the line by four gains a word,
+so it needs adders only. An empty code's residual is sent as 0, which the corrector applies as no correction. Outbound
+words are typed, packets are never interleaved, and an abort ends a table with an ABORTED status word.
+
+Packets and sequencer
+~~~~~~~~~~~~~~~~~~~~~
+
+Each inbound word is one command (write, read, run, abort, status). A run clears the histograms in 64 cycles, accumulates
+the programmed number of valid tap cycles, then calibrates. Register writes and new runs are taken only in idle. Commands
+that meet a busy sequencer, unknown opcodes and writes to read-only addresses are dropped and counted. The outcome of every
+command in every state is in the interface note.
+
+Link FIFOs
+~~~~~~~~~~
+
+Both FIFOs use Gray-coded pointers that cross through two-flop synchronizers. The inbound FIFO keeps two spare words for the
+beats that are already in the pin registers when ``in_ready`` falls. On the outbound side ``out_ready`` loads the output
+register and reads the FIFO directly, because a registered ready would either send each word twice or halve the link rate.
+That path has about 520 ps after its 450 ps input delay.
+
+Memories
+--------
+
+============= ================== ==================== ============ ===============================================
+Instance      Macro              Size                 Ports        Used by
+============= ================== ==================== ============ ===============================================
+12 hist_ram   fakeregfile_64x64  64 x 64, 8.36 x 28.0 one read,    accumulate, clear, ensemble read, error
+                                 um                   one write    write-back, residual read
+1 ensemble    fakeram7_64x256    64 x 256, 33.25 x    one read or  ensemble write, broadcast read
+_ram                             46.8 um              write
+============= ================== ==================== ============ ===============================================
+
+The platform has no usable simulation model for either macro, so the project has its own behind the wrappers, with the LEF's
+pins. Both have only a typical Liberty view (218 ps clock to data), so every timing figure that rests on them is an estimate
+and carries a 10% derate. Their pins all lie on one face on M4, so they are placed R0 or MY only.
+
+Calibration time
+----------------
+
+``cal_cycles`` counts clk_smp cycles from the last accumulated sample to the acceptance of the last table word at
+``out_ready`` held high. At four lanes the ensemble pass takes about 72 cycles and each of three interpolation passes about
+280 (256 divisions and the divider's fill), so the passes end near 352, 632 and 912. Each fit takes up to 64 cycles, and each
+table 65 words, or 73 clk_smp cycles of link time at 1 GHz. Output starts when the first slice is fitted (about 416) and then
+runs without a gap, since each pass's four tables (292 cycles) keep pace with the next pass apart from a short wait that the
+buffer rule adds. The twelve tables end near 1,310, against the limit of 1,700. At two lanes the six passes end near 1,752
+and the last two tables near 1,960, against 3,300. The reference model gives its own estimate for both, and the bench
+measures the four-lane figure.
+
+Size budget
+-----------
+
+================================================= ==============
+Unit                                              Cells, 4 lanes
+================================================= ==============
+tap ingress and 12 histogram lanes                19,000
+ensemble builder                                  4,500
+4 interpolation lanes                             12,800
+fit solver and formatter                          5,500
+decoder, registers, sequencer                     3,000
+link FIFOs and link registers                     2,600
+clock controllers, gates, synchronizers           400
+total                                             about 48,000
+================================================= ==============
+
+About 13,500 of these are flops. The first synthesis replaces these estimates, and ``INTERP_LANES`` is then set to come
+nearest 50,000 cells. The measured counts are in the run records.
+
+Floorplan
+---------
+
+The data flow runs north from the tap and back south to the outbound link.
+
+- The tap pins span about the west three quarters of the south edge, slice s centred over its lane. The inbound and
+  outbound pins take the east quarter.
+- A lane band along the south edge holds the tap registers beside the pins and each histogram lane above its slice.
+- The 12 histogram macros stand in one row above the lane band in slice order. Even slices are MY and odd slices R0, so each
+  pair faces a shared pin channel of about 8 um.
+- The ensemble tree runs in a band above the macros, narrowing toward the ensemble macro.
+- The interpolation lanes sit above their slice groups, with the ensemble macro at the north edge centred over the tap
+  region.
+- The east column holds the link FIFOs and link registers at the south beside their pins, with the decoder and sequencer
+  above them. The fit solver and formatter sit between the last interpolation lane and the outbound FIFO.
+- The clock controllers and reset synchronizers sit just inside the west edge beside the clock pins.
+
+The outline is a rectangle of 1.6:1 with the long side south, sized for 52% utilization at the start. Signals route on M1 to
+M7. Data pins are on M5 and M7 on the south edge, and clock, reset and test pins on M4 and M6 on the west edge.
+
+Clock tree, power and scan
+--------------------------
+
+- Each domain has one tree from its controller. Skew is at most 80 ps per domain with the macros' clock pins counted, and
+  insertion is at most 350 ps from the port, controller included. The macros hang on the register tree.
+- With RVT clock cells the insertion at SS is over 400 ps across the 256 um reach, so every clock-tree cell is SLVT, and the
+  trunks run on M6 and M7 with a double-width rule. The budget at SS with derate is 100 ps for the port buffer and controller,
+  120 ps for the trunk, 35 ps for a unit gate and 70 ps for the leaves. The first tree build is checked against it.
+- The power grid uses M1 and M2 rails with M5 and M6 straps, joined to each macro's M4 supply pins by a macro grid. Static
+  drop is at most 3% per rail, taking 2.0 mW per fakeregfile_64x64 and 5.0 mW for the fakeram7_64x256, fed as the chip grid
+  would feed the block.
+- There are 16 mux-D scan chains, 14 in clk_smp and 2 in clk_fab, each balanced within its domain, and none crosses domains.
+  Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. The chains
+  invert, since the scan flop has only QN.
+- The non-scan flops are the clock controllers' counters and synchronizers, which must count through shift, and every
+  synchronizer stage (reset chains and FIFO pointers), so that no chain passes through or ends on a synchronizer.
+
+Timing plan
+-----------
+
+- Every wide transfer between regions (the ensemble broadcast, the lanes' read data to the formatter, the tree's gather) is
+  registered at both ends.
+- The divider and the adder tree take one add per stage, and the solver's multiplier is pipelined.
+- Placed timing at SS, with scan flops, clock gates, 5% OCV and uncertainty in, must be within about 5% of the period before
+  routing starts.
+- SLVT cells are at most 35% of all cells. Synthesis maps mainly to RVT and LVT, and SLVT goes only where paths need it.
