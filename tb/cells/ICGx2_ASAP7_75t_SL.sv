@@ -1,0 +1,21 @@
+`timescale 1ns/1ps
+
+module ICGx2_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // enable latch open while CLK is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
