@@ -153,13 +153,15 @@ Edge         Step
 6            macro writes the updated word
 ============ =========================================================
 
-A new code whose word matches an older entry whose update has not yet been registered merges into the youngest such entry,
-adding to its per-bin hit count, and leaves a bubble, so an entry carries one to three hits per bin. At update the base word
-is the read data, unless a write that the entry's read could not see (one at or after its read edge) holds the same word, in
-which case the youngest such write is forwarded. Each bin adds its hits with saturation at 65535, and a sticky flag per slice
-records saturation. The loop from the write register through the word compare, the forward mux and the add back into the
-write register is one cycle by design, and it is the first path we time. The macro model flags a read and a write of one word
-at the same edge, and the design never relies on either order.
+A new code is compared with the two entries ahead of it, in the select and read stages, as it enters the select register.
+Those are the entries whose update is not yet registered. If either holds the same word, the code's hit is added to the
+younger one's per-bin hit count and the code leaves a bubble, so an entry carries one to three hits per bin. The entry one
+stage further on registers its update at that same edge and writes the macro at the edge where the new code's read would
+sample it. That read is suppressed, because the macro does not define a read and a write of one word at one edge, and the read
+data register takes the written word from a hold register instead. Every later write is seen by the read. The update is
+therefore one 16-bit add with saturation at 65535 per bin, on registered operands, and there is no loop through the word
+compare. A sticky flag per slice is set when a bin reaches 65535. RTL assertions check the latency of every counted code and
+that no write goes unseen.
 
 The lane's macro has other users in other phases: the clear (a zero word per cycle), the ensemble pass, the interpolation
 pass of its slice (read, and error write-back) and the formatter's residual read. The top multiplexes their requests, which
