@@ -1,0 +1,179 @@
+source [file dirname [info script]]/corners.tcl
+load_corners $::env(RESULTS_DIR)/4_place.odb
+read_flow_constraints
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# CONTROLLER AND GATES
+
+# The controllers' gates and multiplexers and the unit clock gates are the
+# RTL's own cells, so the tree builder neither copies nor resizes them.
+set_dont_touch [get_cells {*u_icg *u_mux.u_mux *u_mux.u_select_inv}]
+
+# UNIT CLOCK GATES
+
+# The placer leaves each unit gate near its enable logic, often far from the
+# registers it clocks, and the gated branch then carries the reach of the
+# die. Each gate moves to the middle of its registers, so the ungated trunk
+# covers the distance and the branch below the gate stays local.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [regexp {^u_clkctl_} [plain_name $inst]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set location [$iterm getAvgXY]
+      lappend xs [lindex $location 1]
+      lappend ys [lindex $location 2]
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setLocation $x $y
+}
+detailed_placement
+
+# MACRO CLOCK PINS
+
+# The tree builder gives macros a tree of their own, clocked well ahead of
+# the registers beside them. Their clock pins leave the nets for the build
+# and join the nearest leaf of their own gate's register tree after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend macro_clocks $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+# TREE
+
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr none {*}$::env(CTS_TOOL_ARGS)
+
+# Follows a clock net down through the tree's buffers and returns the nets
+# that drive register clock pins, each with its driver's location.
+proc leaf_nets {net} {
+  set leaves {}
+  set reaches_register 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register [$inst getMaster]]} {
+      set reaches_register 1
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set leaves [concat $leaves [leaf_nets [[$inst findITerm Y] getNet]]]
+    }
+  }
+  if {$reaches_register} {
+    set driver [net_driver $net]
+    lappend leaves [list $net {*}[lrange [$driver getAvgXY] 1 2]]
+  }
+  return $leaves
+}
+
+# Each macro gets a leaf buffer of its own beside its clock pins, driven
+# from the net above the nearest register leaf, so it sits at the same depth
+# of the tree as the registers around it. A regfile's two clock pins load
+# it with about 50 fF, so the buffer is a strong one.
+set hung 0
+foreach {iterm root} $macro_clocks {
+  set inst [$iterm getInst]
+  if {[info exists macro_leaf($inst)]} {
+    $iterm connect $macro_leaf($inst)
+    continue
+  }
+  lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+  set best ""
+  foreach leaf [leaf_nets $root] {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set name "[plain_name $inst]_clock_leaf"
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  if {$best eq ""} {
+    set parent $root
+  } else {
+    set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+  }
+  set master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set halo [dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
+  set macro_box [$inst getBBox]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {$pin_x - $halo - [$master getWidth]}]
+  } else {
+    set x [expr {$pin_x + $halo}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set macro_leaf($inst) $net
+  incr hung
+}
+detailed_placement
+puts "macro leaf buffers on the register tree: $hung"
+
+# TRUNK RULE
+
+# Nets of the tree that reach no register or macro are the trunks: they take
+# the upper layers with double width and spacing, which halves their
+# resistance and coupling.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([is_register [[$iterm getInst] getMaster]] || [[[$iterm getInst] getMaster] isBlock])} {
+      set trunk 0
+      break
+    }
+  }
+  if {$trunk && [llength [$net getITerms]] > 1} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+puts "trunk nets with the double rule: $trunks"
+
+estimate_parasitics -placement
+source [file dirname [info script]]/clock_report.tcl
+write_tree_report $::env(RESULTS_DIR)/5_cts_tree.txt
+
+# REPAIR
+
+# Port delays now count from the registers' mean arrival.
+read_constraints_after_tree
+estimate_parasitics -placement
+report_corners tree
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+report_corners setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_corners hold
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_corners 5_cts
+write_tree_report $::env(RESULTS_DIR)/5_cts_tree_repaired.txt
+
+save_stage 5_cts
