@@ -46,8 +46,14 @@ Mode        test_mode scan_en  Timed clocks                         Paths betwee
 func        0         0        clk_smp, clk_fab                     FIFO and synchronizer paths with a bounded max delay
 shift       1         1        scan_clk on both trees, and the      none (functional data paths are off)
                                fast clocks on the controllers
-capture     1         0        clk_smp, clk_fab at full rate        false, since one domain pulses per trigger
+capture     1         0        clk_smp, clk_fab at full rate        not exercised, since one domain pulses per trigger;
+                                                                    they keep the functional bounds
 =========== ========= ======== ==================================== ======================================================
+
+In shift and capture the tester holds both reset pins high, and the constraints of those modes say so by case analysis.
+Paths between the domains in capture are never launched and captured by one pattern, so they could be false in that mode
+alone. Sign-off wants a bound on every path between clocks, so they keep the functional FIFO and synchronizer bounds with
+no hold check, which is the stricter form.
 
 Clock controller
 ~~~~~~~~~~~~~~~~

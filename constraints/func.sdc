@@ -1,0 +1,17 @@
+# Functional mode holds test mode and the scan enable low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set tap_clock clk_smp
+set link_clock clk_fab
+source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] crossings.sdc]
+
+# SCAN PORTS
+# scan_en is low in this mode, so the chains carry no data: scan_in reaches only the unselected scan
+# input of each chain's first flop, in either clock domain, and nothing samples scan_out. Both are
+# bounded like the static test pin, one clk_smp period, with no hold check.
+set_max_delay 888 -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 888 -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
