@@ -266,7 +266,7 @@ module ensemble_builder (
 
   // ASSERTIONS
   // The sequencer keeps broadcast reads out of the ensemble pass.
-  a_port_exclusive: assert property (@(posedge clk) disable iff (rst)
+  a_port_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(write_valid && bc_request));
 
 endmodule

@@ -217,9 +217,11 @@ module hist_lane (
   );
 
   // ASSERTIONS
+  // The core reset is unknown in a four-state simulation until its chain has
+  // filled, so every check waits for it to be known low.
   // The word of every counted code is written by the sixth edge after the tap
   // register captured it, the limit of the specification.
-  a_write_latency: assert property (@(posedge clk) disable iff (rst)
+  a_write_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(code_valid, 5) |->
       (write_en && write_addr == $past(code_word, 5))
       || ($past(write_en, 1) && $past(write_addr, 1) == $past(code_word, 5))
@@ -229,15 +231,15 @@ module hist_lane (
 
   // An entry's read misses only the write at its own read edge, which is
   // forwarded. The two later writes come from entries it would have merged with.
-  a_no_unseen_write: assert property (@(posedge clk) disable iff (rst)
+  a_no_unseen_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     data_valid |-> !(write_en && write_addr == data_word)
       && !($past(write_en) && $past(write_addr) == data_word));
 
   // The other users of the macro never meet accumulation or each other.
-  a_write_exclusive: assert property (@(posedge clk) disable iff (rst)
+  a_write_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !((wr_en || clr_en) && (select_valid || read_valid || data_valid)) && !(wr_en && clr_en));
 
-  a_read_exclusive: assert property (@(posedge clk) disable iff (rst)
+  a_read_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(select_valid && request_en));
 
 endmodule

@@ -309,7 +309,7 @@ module interleave_cal
       .sat        (sat_flags[s])
     );
 
-    a_read_exclusive: assert property (@(posedge clk_smp_root) disable iff (rst_smp)
+    a_read_exclusive: assert property (@(posedge clk_smp_root) disable iff (rst_smp !== 1'b0)
       $onehot0({ens_select, pass_select, fmt_select}));
   end
 
