@@ -1,0 +1,82 @@
+# OWN CHECKS
+# Each check passes on the design and must fail on its bad case in
+# tests/cases, on the items named below.
+
+OWN_CHECKS_DIR = build/checks
+OWN_NETLIST ?= $(RESULTS_DIR)/6_final.v
+OWN_CHAINS ?= $(RESULTS_DIR)/4_place_chains.txt
+OWN_FINAL_ODB ?= $(RESULTS_DIR)/6_final.odb
+OWN_START_ODB ?= $(RESULTS_DIR)/2_scan.odb
+OWN_SPEF_DIR ?= $(HANDOFF_DIR)
+SIMULATE = tools/simulate.sh
+MACRO_MODELS = models/fakeregfile_64x64.sv models/fakeram7_64x256.sv
+SIM_ARGUMENTS = $(foreach lib,$(LIB_FILES),--liberty $(lib)) $(foreach model,$(MACRO_MODELS),--model $(model)) \
+  --simulate $(SIMULATE)
+SCAN_CHECK = python3 scripts/scan_shift.py $(SIM_ARGUMENTS) --bench tests/scan_shift_tb.sv
+CLOCK_CHECK = python3 scripts/clock_pulses.py $(SIM_ARGUMENTS) --bench tests/clock_controller_tb.sv
+UNKNOWN_CHECK = python3 scripts/unknown_outputs.py $(SIM_ARGUMENTS) --bench tests/unknown_outputs_tb.sv
+TARGET_CHECK = python3 scripts/check_targets.py --synth $(SYNTH_NETLIST_FILES)
+TARGET_REPORTS = $(foreach m,$(MODES),$(OWN_CHECKS_DIR)/targets/$(m).rpt)
+
+.PHONY: own-checks own-checks-bad scan-shift unknown-outputs clock-pulses check-targets
+
+own-checks: scan-shift unknown-outputs clock-pulses check-targets own-checks-bad
+
+scan-shift: $(OWN_NETLIST) $(OWN_CHAINS)
+	@mkdir -p $(OWN_CHECKS_DIR)
+	$(SCAN_CHECK) --chains $(OWN_CHAINS) --work $(OWN_CHECKS_DIR)/scan $(OWN_NETLIST) > $(OWN_CHECKS_DIR)/scan.log; status=$$?; cat $(OWN_CHECKS_DIR)/scan.log; exit $$status
+
+unknown-outputs:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	$(UNKNOWN_CHECK) --work $(OWN_CHECKS_DIR)/unknown $(RTL_FILES) > $(OWN_CHECKS_DIR)/unknown.log; status=$$?; cat $(OWN_CHECKS_DIR)/unknown.log; exit $$status
+
+clock-pulses: $(OWN_NETLIST)
+	@mkdir -p $(OWN_CHECKS_DIR)
+	$(CLOCK_CHECK) --work $(OWN_CHECKS_DIR)/clocks $(OWN_NETLIST) > $(OWN_CHECKS_DIR)/clocks.log; status=$$?; cat $(OWN_CHECKS_DIR)/clocks.log; exit $$status
+
+# TARGET REPORTS
+# One report of the database before placement, for the starting
+# utilization, and one of the final database in each mode.
+$(OWN_CHECKS_DIR)/targets/start.rpt: $(OWN_START_ODB) flow/target_report.tcl $(BACK_END_TCL) flow/clock_report.tcl
+	@mkdir -p $(@D)
+	TARGET_DB=$< TARGET_REPORT=$@ SDC_FILE= $(PNR) -exit flow/target_report.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { tail -20 $(@:.rpt=.log); exit 1; }
+
+$(OWN_CHECKS_DIR)/targets/%.rpt: $(OWN_FINAL_ODB) $(call MODE_SDC,%) $(foreach c,$(CORNERS),$(OWN_SPEF_DIR)/$(DESIGN_NAME).$(c).spef) \
+  flow/target_report.tcl $(BACK_END_TCL) flow/clock_report.tcl
+	@mkdir -p $(@D)
+	TARGET_DB=$< TARGET_REPORT=$@ SDC_FILE=$(call MODE_SDC,$*) MODE=$* TARGET_SPEF_DIR=$(OWN_SPEF_DIR) \
+	  $(PNR) -exit flow/target_report.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+
+check-targets: $(OWN_CHECKS_DIR)/targets/start.rpt $(TARGET_REPORTS) $(SYNTH_NETLIST_FILES)
+	$(TARGET_CHECK) --start $< $(foreach r,$(TARGET_REPORTS),--report $(r)) $(foreach f,$(wildcard constraints/*.sdc),--sdc $(f)) \
+	  > $(OWN_CHECKS_DIR)/targets.log; status=$$?; cat $(OWN_CHECKS_DIR)/targets.log; exit $$status
+
+# BAD CASES
+# Runs a check that must fail, then requires a line "FAIL ITEM" for each
+# item of the list, which is separated by semicolons.
+define expect_fail
+	@mkdir -p $(OWN_CHECKS_DIR)/bad
+	@$(2) > $(OWN_CHECKS_DIR)/bad/$(1).log 2>&1 && { echo "$(1): accepted"; exit 1; } || true
+	@echo "$(3)" | tr ';' '\n' | while read -r item; do \
+	  grep -q "^FAIL $$item" $(OWN_CHECKS_DIR)/bad/$(1).log || { echo "$(1): not failed on $$item"; exit 1; }; \
+	done || exit 1
+	@echo "$(1): rejected on $(3)"
+endef
+
+UNKNOWN_BAD_RTL = $(OWN_CHECKS_DIR)/bad/unknown_rtl
+TARGET_BAD_ITEMS = outline:;start_utilization:;slvt:;pin_sides:;pin_order:;skew_func_clk_smp:;insertion_func_clk_smp:;clock_slew_func_slow:
+
+own-checks-bad: $(OWN_NETLIST) $(OWN_CHAINS) $(SYNTH_NETLIST_FILES)
+	$(call expect_fail,scan_chains_short,$(SCAN_CHECK) --chains tests/cases/scan_chains_short.txt \
+	  --work $(OWN_CHECKS_DIR)/bad/scan_short $(OWN_NETLIST),chain 3:)
+	$(call expect_fail,scan_misstitch,$(SCAN_CHECK) --chains $(OWN_CHAINS) --edit tests/cases/scan_misstitch.edit \
+	  --work $(OWN_CHECKS_DIR)/bad/scan_misstitch $(OWN_NETLIST),chain 2:)
+	rm -rf $(UNKNOWN_BAD_RTL) && mkdir -p $(UNKNOWN_BAD_RTL) && cp -r rtl $(UNKNOWN_BAD_RTL)/
+	patch -s -d $(UNKNOWN_BAD_RTL) -p1 < tests/cases/unknown_out_valid.patch
+	$(call expect_fail,unknown_out_valid,$(UNKNOWN_CHECK) --work $(OWN_CHECKS_DIR)/bad/unknown \
+	  $(addprefix $(UNKNOWN_BAD_RTL)/,$(RTL_FILES)),out_valid:)
+	$(call expect_fail,clock_window_open,$(CLOCK_CHECK) --edit tests/cases/clock_window_open.edit \
+	  --work $(OWN_CHECKS_DIR)/bad/clocks $(OWN_NETLIST),capture [0-9])
+	$(call expect_fail,targets_bad,$(TARGET_CHECK) --start tests/cases/targets_bad.rpt --report tests/cases/targets_bad.rpt \
+	  --sdc tests/cases/targets_bad.sdc,$(TARGET_BAD_ITEMS))
