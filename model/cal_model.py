@@ -449,10 +449,10 @@ def cal_cycles_estimate(lanes, slice_mask=0, schedule=Schedule()):
     return {"lanes": lanes,
             "pass_ends": pass_ends,
             "cal_cycles": math.ceil(last_word),
-            "limit": {4: 1700, 2: 3300}.get(lanes)}
+            "limit": {4: 1700, 3: 1700, 2: 3300}.get(lanes)}
 
 
 if __name__ == "__main__":
-    for lanes in (4, 2):
+    for lanes in (4, 3, 2):
         estimate = cal_cycles_estimate(lanes)
         print(f"cal_cycles estimate at {lanes} lanes: {estimate['cal_cycles']} (limit {estimate['limit']})")

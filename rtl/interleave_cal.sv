@@ -2,7 +2,7 @@
 module interleave_cal
   import cal_pkg::*;
 #(
-  parameter int INTERP_LANES = 4
+  parameter int INTERP_LANES = 3
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic        clk_smp,

@@ -327,7 +327,8 @@ def hex_lines(path):
 
 
 def expected_files(name):
-    return {4: CASE_DIRECTORY / f"{name}.exp.hex", 2: CASE_DIRECTORY / f"{name}.exp2.hex"}
+    return {4: CASE_DIRECTORY / f"{name}.exp.hex", 3: CASE_DIRECTORY / f"{name}.exp3.hex",
+            2: CASE_DIRECTORY / f"{name}.exp2.hex"}
 
 
 def write_case(name, config, stream, calibration):
