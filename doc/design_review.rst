@@ -8,65 +8,96 @@ Where a run or check is not in place yet, the row says so.
 First review
 ------------
 
-==== ========================================================= ======== ================================================ ==============================================
-Id   Failing case                                              Severity Fix                                              Test or run
-==== ========================================================= ======== ================================================ ==============================================
-R1   The residual pass was left out of the calibration time.   high     The formatter makes four residuals a cycle from  ``workload`` prints ``cal_cycles`` (1290 at
-     One residual a cycle makes each table 256 cycles, and              a stepped line while the lanes run the next      four lanes) and fails over 1,700. The two-lane
-     twelve tables take 3,072 cycles after the first fit.               pass.                                            figure rests on the reference model's
-                                                                                                                         estimate (1,977 against 3,300), since the
-                                                                                                                         bench cannot change ``INTERP_LANES``.
-R2   The solver cannot fit a slice in 40 cycles at one add a   high     Window statistics once per run, a pipelined      ``backpressure`` holds ``out_ready`` low for
-     cycle, falls behind the passes and overwrites unread               multiplier and a radix-4 divider (at most 36     300 to 600 cycles inside each pass and checks
-     sums.                                                              cycles a slice), double-buffered sums, and a     every table word; every run compares offset and
-                                                                        pass that waits for the solver.                  gain of every slice with the model.
-R3   A reset of one domain leaves the other domain's port      high     Both pins are synchronized in both domains. The  ``reset_smp``, ``reset_fab`` and
-     open while the logic behind it is in reset, so words are           links close on a clk_fab edge within four edges, ``reset_sweep``: the outbound checker fails any
-     accepted and lost.                                                 and each domain enters reset only after that.    beat from the fourth clk_fab edge after a pin
-                                                                                                                         falls until the links reopen. The crossings
-                                                                                                                         check of a full sign-off has not run yet.
-R4   Outbound words carry no framing, so after a cut the       high     A 4-bit type in every word, 15-bit residuals, an ``abort`` (abort in clear, accumulate, the
-     corrector reads later headers as residuals.                        ABORTED status after a cut table and a RESET     ensemble pass, each interpolation pass and
-                                                                        status first after reset.                        mid-table) and the reset runs; the outbound
-                                                                                                                         checker parses every word of every run by type.
-R5   Clock insertion over 350 ps with RVT clock cells across   high     SLVT clock cells, trunks on M6 and M7 with a     Not run yet: the first clock tree and the
-     the 256 um reach.                                                  double-width rule, clock pins low on the west    project's skew and insertion script come with
-                                                                        edge and a per-segment budget.                   the first full pass.
-R6   A registered ``out_ready`` sends each word twice or       medium   ``out_ready`` loads the output register and      ``backpressure`` toggles ``out_ready`` every
-     halves the link rate.                                              reads the FIFO directly.                         cycle and at random, and the checker finds no
-                                                                                                                         lost or doubled word. Port timing: placed
-                                                                                                                         timing in func and capture.
-R7   Shift mode leaves the controllers' counters unclocked,    medium   clk_smp and clk_fab are defined in every mode,   The early sign-off run in CI on every landing
-     and case analysis on ``scan_en`` hides shift hold from the         and the flow's SDC leaves ``scan_en`` and        (constraints, exceptions). Shift hold at FF
-     flow.                                                              ``test_mode`` free.                              waits for the first routed sign-off.
-R8   The histogram write latency was counted as seven cycles.  medium   Stages recounted: capture at edge 1, write at    The RTL assertion ``a_write_latency`` in
-                                                                        edge 6.                                          hist_lane, active in every bench run.
-R9   A 16 ns reset is shorter than the divider's fill, so      medium   Every valid bit is reset directly, unit gates    ``reset_sweep``: minimum-length resets alone and
-     stale quotients could be written back.                             open during reset, and the minimum is derived    together at every offset across a transfer,
-                                                                        from the synchronizers and the FIFO clear.       and during a run.
-==== ========================================================= ======== ================================================ ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 28 33
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The residual pass was left out of the calibration time. One residual a cycle makes each table 256 cycles, and twelve tables take 3,072 cycles after the first fit.
+     - high
+     - The formatter makes four residuals a cycle from a stepped line while the lanes run the next pass.
+     - ``workload`` prints ``cal_cycles`` (1481 at three lanes) and fails over 1,700. The four- and two-lane figures rest on the model's estimates (1,308 and 1,977), since the bench cannot change ``INTERP_LANES``.
+   * - R2
+     - The solver cannot fit a slice in 40 cycles at one add a cycle, falls behind the passes and overwrites unread sums.
+     - high
+     - Window statistics once per run, a pipelined multiplier and a radix-4 divider (at most 36 cycles a slice), double-buffered sums, and a pass that waits for the solver.
+     - ``backpressure`` holds ``out_ready`` low for 300 to 600 cycles inside each pass and checks every table word; every run compares offset and gain of every slice with the model.
+   * - R3
+     - A reset of one domain leaves the other domain's port open while the logic behind it is in reset, so words are accepted and lost.
+     - high
+     - Both pins are synchronized in both domains. The links close on a clk_fab edge within four edges, and each domain enters reset only after that.
+     - ``reset_smp``, ``reset_fab`` and ``reset_sweep``: the outbound checker fails any beat from the fourth clk_fab edge after a pin falls until the links reopen. The crossings check of a full sign-off has not run yet.
+   * - R4
+     - Outbound words carry no framing, so after a cut the corrector reads later headers as residuals.
+     - high
+     - A 4-bit type in every word, 15-bit residuals, an ABORTED status after a cut table and a RESET status first after reset.
+     - ``abort`` (abort in clear, accumulate, the ensemble pass, each interpolation pass and mid-table) and the reset runs; the outbound checker parses every word of every run by type.
+   * - R5
+     - Clock insertion over 350 ps with RVT clock cells across the 256 um reach.
+     - high
+     - SLVT clock cells, trunks on M6 and M7 with a double-width rule, clock pins low on the west edge and a per-segment budget.
+     - Not run yet: the first clock tree and the project's skew and insertion script come with the first full pass.
+   * - R6
+     - A registered ``out_ready`` sends each word twice or halves the link rate.
+     - medium
+     - ``out_ready`` loads the output register and reads the FIFO directly.
+     - ``backpressure`` toggles ``out_ready`` every cycle and at random, and the checker finds no lost or doubled word. Port timing: placed timing in func and capture.
+   * - R7
+     - Shift mode leaves the controllers' counters unclocked, and case analysis on ``scan_en`` hides shift hold from the flow.
+     - medium
+     - clk_smp and clk_fab are defined in every mode, and the flow's SDC leaves ``scan_en`` and ``test_mode`` free.
+     - The early sign-off run in CI on every landing (constraints, exceptions). Shift hold at FF waits for the first routed sign-off.
+   * - R8
+     - The histogram write latency was counted as seven cycles.
+     - medium
+     - Stages recounted: capture at edge 1, write at edge 6.
+     - The RTL assertion ``a_write_latency`` in hist_lane, active in every bench run.
+   * - R9
+     - A 16 ns reset is shorter than the divider's fill, so stale quotients could be written back.
+     - medium
+     - Every valid bit is reset directly, unit gates open during reset, and the minimum is derived from the synchronizers and the FIFO clear.
+     - ``reset_sweep``: minimum-length resets alone and together at every offset across a transfer, and during a run.
 
 Second review
 -------------
 
-==== ========================================================= ======== ================================================ ==============================================
-Id   Failing case                                              Severity Fix                                              Test or run
-==== ========================================================= ======== ================================================ ==============================================
-S1   A reset pin clears ``in_ready`` and ``out_valid``         high     No asynchronous clear remains. The pins are      The reset runs check that the links close by
-     asynchronously, inside the neighbours' setup window, and           synchronized into clk_fab, the links close from  the fourth clk_fab edge and that no logic
-     the flops that would do it need a clear that scan flops            ordinary flops, and the internal resets start    enters reset before; clocks and crossings in
-     lack.                                                              only after the links are closed.                 sign-off once routed.
-S2   The insertion fallback lets flops without a unit gate     high     The fallback is removed; the root gate stays in  The gate-level simulation of each controller
-     see a free-running clock in capture, in both domains.              each controller.                                 through shift, capture and shift, with
-                                                                                                                         ``test_domain`` at each value, is not written
-                                                                                                                         yet.
-S3   A corrector that holds ``out_ready`` low from cycle 416   high     A pass starts only when the solver has taken     ``backpressure`` holds ``out_ready`` low for
-     to 816 lets the third pass overwrite sums the solver has           every sum that it will overwrite.                several hundred cycles in every pass and
-     not read, and two slices get wrong tables silently.                                                                 compares every table word.
-S4   A unit whose gate is closed never samples its             high     Every unit gate is forced open while its         Sign-off's gate-level runs start from random
-     synchronous reset, so it keeps a random state from                 domain is in reset.                              states; the four-state simulation of the RTL
-     power-up.                                                                                                           is not written yet.
-S5   The residual of an empty code is undefined and can reach  medium   An empty code's residual is sent as 0, in the    The model's tests and the cases ``realistic``
-     the corrector as -256 LSB.                                         specification, the model and the formatter.      and ``window_empty_codes`` (empty codes at
-                                                                                                                         both ends), compared word for word.
-==== ========================================================= ======== ================================================ ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 28 33
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A reset pin clears ``in_ready`` and ``out_valid`` asynchronously, inside the neighbours' setup window, and the flops that would do it need a clear that scan flops lack.
+     - high
+     - No asynchronous clear remains. The pins are synchronized into clk_fab, the links close from ordinary flops, and the internal resets start only after the links are closed.
+     - The reset runs check that the links close by the fourth clk_fab edge and that no logic enters reset before; clocks and crossings in sign-off once routed.
+   * - S2
+     - The insertion fallback lets flops without a unit gate see a free-running clock in capture, in both domains.
+     - high
+     - The fallback is removed; the root gate stays in each controller.
+     - The gate-level simulation of each controller through shift, capture and shift, with ``test_domain`` at each value, is not written yet.
+   * - S3
+     - A corrector that holds ``out_ready`` low from cycle 416 to 816 lets the third pass overwrite sums the solver has not read, and two slices get wrong tables silently.
+     - high
+     - A pass starts only when the solver has taken every sum that it will overwrite.
+     - ``backpressure`` holds ``out_ready`` low for several hundred cycles in every pass and compares every table word.
+   * - S4
+     - A unit whose gate is closed never samples its synchronous reset, so it keeps a random state from power-up.
+     - high
+     - Every unit gate is forced open while its domain is in reset.
+     - Sign-off's gate-level runs start from random states; the four-state simulation of the RTL is not written yet.
+   * - S5
+     - The residual of an empty code is undefined and can reach the corrector as -256 LSB.
+     - medium
+     - An empty code's residual is sent as 0, in the specification, the model and the formatter.
+     - The model's tests and the cases ``realistic`` and ``window_empty_codes`` (empty codes at both ends), compared word for word.
+

@@ -122,7 +122,7 @@ codes with samples, so offset and gain are 0), bit 2 GAIN_CLAMP, bit 3 OFFSET_CL
 
 A table packet is one header and 64 residual words, and nothing is sent inside it. Tables leave in pass order: with G = 12 /
 ``INTERP_LANES`` slices per interpolation lane, pass p of lane i calibrates slice i*G + p, and the tables go out for p = 0,
-then 1, and so on, lanes in order within a pass. At four lanes that is slices 0, 3, 6, 9, 1, 4, 7, 10, 2, 5, 8, 11. Masked
+then 1, and so on, lanes in order within a pass. The block has three lanes, so the order is slices 0, 4, 8, 1, 5, 9, 2, 6, 10, 3, 7, 11. Masked
 slices are left out.
 
 Where words meet at a packet boundary they go in this order:
@@ -179,7 +179,7 @@ A run command starts a run, which passes through three phases:
 
 The run ends with the DONE status word, RUN_COUNT counts it, and the state returns to idle. The calibration time
 ``cal_cycles`` is the number of clk_smp cycles from the capture edge of the last accumulated sample to the clk_fab edge that
-takes the last table word, with ``out_ready`` held high. Its limit is 1,700 cycles at four lanes and 3,300 at two.
+takes the last table word, with ``out_ready`` held high. Its limit is 1,700 cycles at four lanes and 3,300 at two, and the block, at three lanes, is held to 1,700.
 
 Resets
 ------

@@ -130,7 +130,7 @@ tap ingress          tap_ingress             1       pin registers for the 97 ta
 histogram lane       hist_lane, hist_ram     12      256 saturating 16-bit bins in a fakeregfile_64x64
 ensemble builder     ensemble_builder,       1       ensemble and cumulative counts into a fakeram7_64x256
                      ensemble_ram
-interpolation lane   interp_lane             4       per-code error by division, error write-back, fit sums
+interpolation lane   interp_lane             3       per-code error by division, error write-back, fit sums
 fit solver           fit_solver              1       offset and gain per slice
 formatter            table_formatter         1       table, status and reply words into the outbound FIFO
 packet decoder       packet_decoder          1       commands and registers
@@ -138,9 +138,10 @@ sequencer            sequencer               1       clear, accumulate and calib
 link FIFOs           async_fifo              2       inbound clk_fab to clk_smp, outbound clk_smp to clk_fab
 link registers       link_inbound,           1 each  pin registers, in_ready, output register
                      link_outbound
-wrappers             clock_gate, clock_mux,          every clock gate, clock mux and synchronizer
+wrappers             clock_gate, clock_mux,  many    every clock gate, clock mux and synchronizer
                      clock_controller,
-                     synchronizer, reset_sync
+                     synchronizer,
+                     reset_sync
 ==================== ======================= ======= =================================================================
 
 Histogram lane
@@ -250,32 +251,37 @@ Calibration time
 ----------------
 
 ``cal_cycles`` counts clk_smp cycles from the last accumulated sample to the acceptance of the last table word at
-``out_ready`` held high. At four lanes the ensemble pass takes about 72 cycles and each of three interpolation passes about
-280 (256 divisions and the divider's fill), so the passes end near 352, 632 and 912. Each fit takes up to 64 cycles, and each
-table 65 words, or 73 clk_smp cycles of link time at 1 GHz. Output starts when the first slice is fitted (about 416) and then
-runs without a gap, since each pass's four tables (292 cycles) keep pace with the next pass apart from a short wait that the
-buffer rule adds. The twelve tables end near 1,310, against the limit of 1,700. At two lanes the six passes end near 1,752
-and the last two tables near 1,960, against 3,300. The reference model gives its own estimate for both, and the bench
-measures the four-lane figure.
+``out_ready`` held high. The ensemble pass takes about 72 cycles and each interpolation pass about 280 (256 divisions and the
+divider's fill). Each fit takes up to 64 cycles, and each table 65 words, or 73 clk_smp cycles of link time at 1 GHz.
 
-Size budget
------------
+- At four lanes the three passes end near 352, 632 and 912. Output starts when the first slice is fitted (about 416) and
+  then runs without a gap, since each pass's four tables (292 cycles) keep pace with the next pass apart from a short wait
+  that the buffer rule adds. The twelve tables end near 1,310, against the limit of 1,700.
+- At three lanes, the setting we build, the four passes end near 352, 632, 912 and 1,192, each pass's three tables (219
+  cycles) fit inside the next pass, and the last three tables end near 1,490. The bench measures 1,481, against the bound
+  of 1,700.
+- At two lanes the six passes end near 1,752 and the last two tables near 1,960, against 3,300.
 
-================================================= ==============
-Unit                                              Cells, 4 lanes
-================================================= ==============
-tap ingress and 12 histogram lanes                19,000
-ensemble builder                                  4,500
-4 interpolation lanes                             12,800
-fit solver and formatter                          5,500
-decoder, registers, sequencer                     3,000
-link FIFOs and link registers                     2,600
-clock controllers, gates, synchronizers           400
-total                                             about 48,000
-================================================= ==============
+The reference model gives a schedule estimate for each lane count (1,308, 1,490 and 1,977).
 
-About 13,500 of these are flops. The first synthesis replaces these estimates, and ``INTERP_LANES`` is then set to come
-nearest 50,000 cells. The measured counts are in the run records.
+Size
+----
+
+The plan's budget at four lanes was about 48,000 cells. The first synthesis of the whole RTL gave these counts:
+
+======================== ============ ===============================================
+``INTERP_LANES``         Cells        Registers
+======================== ============ ===============================================
+2                        43,294       10,173
+3                        48,521       11,574
+4                        52,968       12,978
+======================== ============ ===============================================
+
+Three lanes come nearest the planned 50,000 cells, so ``INTERP_LANES`` is 3. At four lanes the counts by unit were
+13,386 for the tap and histogram lanes (planned 19,000), 6,390 for the ensemble builder (4,500), 19,085 for the
+interpolation lanes (12,800), 7,229 for the fit solver and formatter (5,500), 1,102 for the decoder and sequencer (3,000),
+5,391 for the FIFOs and link registers (2,600) and about 310 for the clocks and resets (400). The interpolation lane is
+the largest unit, since its divider is 17 stages of 21-bit subtracts with their operands piped along.
 
 Floorplan
 ---------
@@ -288,7 +294,7 @@ The data flow runs north from the tap and back south to the outbound link.
 - The 12 histogram macros stand in one row above the lane band in slice order. Even slices are MY and odd slices R0, so each
   pair faces a shared pin channel of about 8 um.
 - The ensemble tree runs in a band above the macros, narrowing toward the ensemble macro.
-- The interpolation lanes sit above their slice groups, with the ensemble macro at the north edge centred over the tap
+- The three interpolation lanes sit above their groups of four slices, with the ensemble macro at the north edge centred over the tap
   region.
 - The east column holds the link FIFOs and link registers at the south beside their pins, with the decoder and sequencer
   above them. The fit solver and formatter sit between the last interpolation lane and the outbound FIFO.
