@@ -204,7 +204,7 @@ proc build_buffer_tree {net_name buffer_master fanout} {
       set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
       set name ${net_name}_tree_${level}_$count
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       foreach item $group {
         set iterm [lindex $item 0]
         $iterm disconnect

@@ -17,6 +17,9 @@ repair_design
 detailed_placement
 check_placement
 
+# The scan enable tree and the repair buffers are new since the grid was built.
+global_connect
+
 # UTILIZATION
 
 set block [ord::get_db_block]
