@@ -76,3 +76,27 @@ equiv-layout: $(SYNTH_NETLIST_FILES) $(LAYOUT_NETLIST)
 # LAYOUT
 # The router's tree builder spends skew on timing unless it is bounded.
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+
+# PLACED DESIGN GUARD
+# flow/guard.tcl stops on unconstrained endpoints, illegal macros and unconnected supplies. A
+# constraint that names nothing is only a warning of the layout tool (STA-0349, and STA-0471 for an
+# exception left empty), so its log is read for those too. guard-bad runs the same on the placed
+# design with tests/cases/guard_unmatched.sdc, and must fail.
+.PHONY: guard guard-bad
+define run_guard
+	SDC_FILE=$(1) $(PNR) -exit flow/guard.tcl > $(2) 2>&1 || { grep -h '^GUARD\|^Error' $(2); exit 1; }
+	@if grep -h 'STA-0349\|STA-0471' $(2); then echo "GUARD constraints name objects that do not exist"; exit 1; fi
+	@grep -h '^GUARD' $(2)
+endef
+
+guard: place
+	$(call run_guard,$(FLOW_SDC),$(LOGS)/4_place_guard.log)
+
+guard-bad: place
+	@$(MAKE) -s guard-run-bad > $(LOGS)/4_place_guard_bad.out 2>&1 && { echo "guard accepted tests/cases/guard_unmatched.sdc"; exit 1; } || true
+	@grep -q 'GUARD constraints name objects that do not exist' $(LOGS)/4_place_guard_bad.out
+	@echo "guard rejects tests/cases/guard_unmatched.sdc"
+
+.PHONY: guard-run-bad
+guard-run-bad:
+	$(call run_guard,tests/cases/guard_unmatched.sdc,$(LOGS)/4_place_guard_bad.log)
