@@ -74,13 +74,15 @@
       "+test=workload",
       "+test=patterns",
       "+test=saturation",
+      "+test=saturation_word",
       "+test=masks",
       "+test=backpressure",
       "+test=commands",
       "+test=abort",
       "+test=reset_smp",
       "+test=reset_fab",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

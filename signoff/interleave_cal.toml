@@ -78,6 +78,12 @@ scheme = "static"
 from = ["test_domain"]
 reason = "the tester sets test_domain before shift and holds it through the pattern"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "fit_solver"
+text = ["default: begin"]
+reason = "the state register holds only its five named codes from reset, and no input leads to the three unused codes"
+
 # POWER
 # The chip grid drops onto the block's M6 straps about every 40 um each way.
 [power]

@@ -27,19 +27,27 @@ interface cal_bench_if (
   // request when accept_target is negative.
   bit pulse_armed = 1'b0;
   int pulse_which = 0;
-  real pulse_length = 16.0;
-  real pulse_stagger = 0.0;
-  real pulse_delay = 0.0;
+  longint pulse_length_ps = 16000;
+  longint pulse_stagger_ps = 0;
+  longint pulse_delay_ps = 0;
   int pulse_accept_target = -1;
   int pulses_done = 0;
 
+  // CAPTURE REQUEST
+  // The test arms a capture here and the top module drives the test pins:
+  // domain 0 takes the clk_smp controller's edges, 1 the clk_fab one's.
+  // The checker counts the outbound register loads while test_mode is high.
+  bit capture_armed = 1'b0;
+  int capture_domain = 0;
+  int captures_done = 0;
+  logic test_mode = 1'b0;
+  bit capture_window = 1'b0;
+  logic [95:0] capture_codes = '0;
+  int capture_loads = 0;
+
   // CLOCK RECORD
-  real smp_period = 0.888889;
-  real fab_period = 1.0;
   longint smp_cycle = 0;
   longint fab_cycle = 0;
-  realtime smp_rise_time = 0.0;
-  realtime fab_rise_time = 0.0;
 
   // TAP DRIVER
   // A beat is {last counted sample, valid, codes}. It is driven after one
@@ -52,13 +60,15 @@ interface cal_bench_if (
   always @(posedge clk_smp) begin
     logic [97:0] beat;
     smp_cycle++;
-    smp_rise_time = $realtime;
     if (last_sample_driven) begin
       last_sample_cycle = smp_cycle;
       last_sample_events++;
       last_sample_driven = 1'b0;
     end
-    if (tap_beats.size() > 0) begin
+    if (capture_window) begin
+      tap_valid <= 1'b1;
+      tap_data <= capture_codes;
+    end else if (tap_beats.size() > 0) begin
       beat = tap_beats.pop_front();
       tap_valid <= beat[96];
       tap_data <= beat[95:0];
@@ -72,7 +82,7 @@ interface cal_bench_if (
   // INBOUND DRIVER
   logic [63:0] command_queue[$];
   int commands_accepted = 0;
-  realtime last_accept_time = 0.0;
+  longint last_accept_cycle = 0;
   bit inbound_gaps = 1'b0;
   bit withdraw_offer = 1'b0;
   bit first_access_pending = 1'b0;
@@ -83,7 +93,6 @@ interface cal_bench_if (
   always @(posedge clk_fab) begin
     bit accepted;
     fab_cycle++;
-    fab_rise_time = $realtime;
     accepted = in_valid && in_ready === 1'b1;
     if (first_access_pending && in_ready === 1'b1) begin
       first_access_pending = 1'b0;
@@ -93,13 +102,13 @@ interface cal_bench_if (
     end
     if (accepted) begin
       commands_accepted++;
-      last_accept_time = $realtime;
+      last_accept_cycle = fab_cycle;
     end
     if (withdraw_offer) begin
       withdraw_offer = 1'b0;
       in_valid <= 1'b0;
     end else if (!in_valid || accepted) begin
-      if (command_queue.size() > 0 && !(inbound_gaps && random_below(4) == 0)) begin
+      if (command_queue.size() > 0 && !test_mode && !(inbound_gaps && random_below(4) == 0)) begin
         in_valid <= 1'b1;
         in_data <= command_queue.pop_front();
       end else begin
@@ -113,7 +122,7 @@ interface cal_bench_if (
   int ready_mode = READY_HIGH;
 
   always @(posedge clk_fab) begin
-    case (ready_mode)
+    case (capture_window ? READY_HIGH : ready_mode)
       READY_HIGH: out_ready <= 1'b1;
       READY_TOGGLE: out_ready <= ~out_ready;
       READY_RANDOM: out_ready <= random_below(8) < 5;

@@ -3,8 +3,9 @@
 package cal_bench_pkg;
   import cal_reference_pkg::*;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int CAL_CYCLES_LIMIT = 1700;
+  localparam longint MINIMUM_RESET_PS = 16000;
 
   // The test procedures are class methods so that the simulator builds each
   // once; tasks of the top module would be expanded at every call site.
@@ -14,6 +15,7 @@ package cal_bench_pkg;
     // MODEL STATE
     histogram_t histogram;
     logic [96:0] stimulus[$];
+    logic [97:0] held_beats[$];
     int expected_drops = 0;
     int expected_runs = 0;
     logic [11:0] expected_saturation = '0;
@@ -270,9 +272,10 @@ package cal_bench_pkg;
 
     // Counts the first `count` valid beats into the model and queues the whole
     // stimulus, marking the last counted beat for the cal_cycles figure.
-    task drive_stimulus(logic [11:0] mask, logic [31:0] count);
+    task drive_stimulus(logic [11:0] mask, logic [31:0] count, int held_from = -1);
       longint counted;
       counted = 0;
+      held_beats.delete();
       foreach (stimulus[i]) begin
         bit last;
         last = 1'b0;
@@ -285,11 +288,24 @@ package cal_bench_pkg;
             end
           end
         end
-        bench.tap_beats.push_back({last, stimulus[i]});
+        if (held_from >= 0 && i >= held_from) begin
+          held_beats.push_back({last, stimulus[i]});
+        end else begin
+          bench.tap_beats.push_back({last, stimulus[i]});
+        end
       end
       if (counted != longint'(count)) begin
         fail($sformatf("stimulus holds %0d valid beats, fewer than the sample count %0d", counted, count));
       end
+    endtask
+
+    // Drives the held beats after the first `skip`, which the test has
+    // already given the block another way.
+    task release_held(int skip);
+      for (int i = skip; i < held_beats.size(); i++) begin
+        bench.tap_beats.push_back(held_beats[i]);
+      end
+      held_beats.delete();
     endtask
 
     task clear_model();
@@ -423,7 +439,7 @@ package cal_bench_pkg;
     // TEST CASE FILES
     // NAME.cfg.hex holds SLICE_MASK, SAMPLE_COUNT and FIT_WINDOW. Each line
     // of NAME.tap.hex is {kind[3:0], repeats - 1 [15:0], 11'b0, valid, codes},
-    // kind F ending the list. NAME.exp.hex lists the table words at four
+    // kind F ending the list. NAME.exp3.hex lists the table words at three
     // lanes, ended by all ones.
     logic [31:0] case_config[0:2];
     logic [127:0] case_taps[0:8191];
@@ -444,7 +460,7 @@ package cal_bench_pkg;
       end
       $readmemh({path, ".cfg.hex"}, case_config);
       $readmemh({path, ".tap.hex"}, case_taps);
-      $readmemh({path, ".exp.hex"}, case_expected);
+      $readmemh({path, ".exp3.hex"}, case_expected);
       if ($isunknown(case_config[2])) begin
         fail($sformatf("case %s: configuration missing or short", path));
       end
@@ -635,6 +651,17 @@ package cal_bench_pkg;
       expect_register(ADDRESS_RUN_COUNT, 32'(expected_runs));
       expect_quiet("saturation after run");
 
+      // In every slice each bin of one word stops one short of saturation,
+      // so no flag may rise.
+      stimulus.delete();
+      for (int t = 0; t < 262300; t++) begin
+        add_beat(1'b1, {SLICES{t < 262136 ? 8'(128 + t % 4) : 8'(random_below(100))}});
+      end
+      calibrate("every slice one short", 12'h000, 262300, 32'h0000_FF00);
+      if (expected_saturation !== 12'h000) begin
+        fail($sformatf("one short in every slice: flags %03h in the model, expected 000", expected_saturation));
+      end
+
       // flags clear at the next run
       stimulus.delete();
       add_random(500, 0);
@@ -645,6 +672,25 @@ package cal_bench_pkg;
         fail($sformatf("REQUESTED status %016h after a run without saturation", word));
       end
       check_requested(word);
+    endtask
+
+    task test_saturation_word();
+      // Every slice takes the same codes, and codes 8 to 11 (every bin of
+      // one word) pass 65535, so the errors are 0 and a saturated count off
+      // by even one shows in the other codes' errors. Half the slices are
+      // masked, so their flags and tables stay out, and then the other half.
+      stimulus.delete();
+      for (int t = 0; t < 268000; t++) begin
+        add_beat(1'b1, {SLICES{t % 101 == 0 ? 8'(20 + random_below(236)) : 8'(8 + t % 4)}});
+      end
+      calibrate("one word saturates, odd slices masked", 12'hAAA, 268000, 32'h0000_FF00);
+      if (expected_saturation !== 12'h555) begin
+        fail($sformatf("odd slices masked: flags %03h in the model, expected 555", expected_saturation));
+      end
+      calibrate("one word saturates, even slices masked", 12'h555, 268000, 32'h0000_FF00);
+      if (expected_saturation !== 12'hAAA) begin
+        fail($sformatf("even slices masked: flags %03h in the model, expected aaa", expected_saturation));
+      end
     endtask
 
     task test_masks();
@@ -928,6 +974,7 @@ package cal_bench_pkg;
 
     task test_abort();
       logic [63:0] expected[$];
+      logic [63:0] word;
       longint full_cycles;
       int fractions[12] = '{1, 4, 8, 15, 25, 32, 45, 55, 66, 75, 88, 96};
 
@@ -964,18 +1011,49 @@ package cal_bench_pkg;
       expected = expected_tables(histogram, 12'h000, 32'h0000_FF00, LANES);
       abort_run("abort with out_ready low", expected, int'(full_cycles / 2), 1'b1, 1'b1);
 
+      // An abort and a run back to back while samples are in flight: the
+      // new run's clear must wait for the aborted run's histogram writes.
+      send(OPCODE_RUN, 8'h00, 32'h0);
+      wait_state(STATE_ACCUMULATE);
+      for (int i = 0; i < 200; i++) begin
+        bench.tap_beats.push_back({1'b0, 1'b1, random_codes()});
+      end
+      wait (bench.tap_beats.size() <= 40);
+      send(OPCODE_ABORT, 8'h00, 32'h0);
+      send(OPCODE_RUN, 8'h00, 32'h0);
+      wait_status(CAUSE_ABORTED, word, 2000);
+      expected.delete();
+      compare_tables("abort before a run", expected, 1'b0);
+      wait_tap_idle();
+      clear_model();
+      expected_saturation = '0;
+      wait_state(STATE_ACCUMULATE);
+      stimulus.delete();
+      add_random(400, 10);
+      drive_stimulus(12'h000, 300);
+      expected = expected_tables(histogram, 12'h000, 32'h0000_FF00, LANES);
+      wait_status(CAUSE_DONE, word, 20000);
+      expected_runs++;
+      check_done(word);
+      compare_tables("run right after an abort", expected, 1'b0);
+      wait_tap_idle();
+      expect_status_register(STATE_IDLE);
+      expect_register(ADDRESS_RUN_COUNT, 32'(expected_runs));
+      expect_quiet("run right after an abort");
+
       calibrate("after aborts", 12'h000, 300, 32'h0000_FF00);
     endtask
 
     // RESETS
     // Arms one reset pulse and waits until the top module has driven it.
-    task pulse_reset(int which, real length, real stagger = 0.0, real delay = 0.0, int accept_target = -1);
+    task pulse_reset(int which, longint length_ps, longint stagger_ps = 0, longint delay_ps = 0,
+                     int accept_target = -1);
       int done_before;
       done_before = bench.pulses_done;
       bench.pulse_which = which;
-      bench.pulse_length = length;
-      bench.pulse_stagger = stagger;
-      bench.pulse_delay = delay;
+      bench.pulse_length_ps = length_ps;
+      bench.pulse_stagger_ps = stagger_ps;
+      bench.pulse_delay_ps = delay_ps;
       bench.pulse_accept_target = accept_target;
       bench.pulse_armed = 1'b1;
       wait (bench.pulses_done > done_before);
@@ -1104,7 +1182,7 @@ package cal_bench_pkg;
             end
           end
           fork
-            pulse_reset(which, 16.0 + random_below(30), 2.0 + random_below(10));
+            pulse_reset(which, 16000 + 1000 * random_below(30), 2000 + 1000 * random_below(10));
             recover_from_reset(name);
           join
         end
@@ -1126,7 +1204,7 @@ package cal_bench_pkg;
       send(OPCODE_RUN, 8'h00, 32'h0);
       wait_commands_sent(100);
       fork
-        pulse_reset(which, 16.0);
+        pulse_reset(which, MINIMUM_RESET_PS);
         recover_from_reset("reset with a run as first access", 1'b1);
       join
       calibrate("after reset sequence", 12'h000, 300, 32'h0000_FF00);
@@ -1137,16 +1215,16 @@ package cal_bench_pkg;
     // pin alone and both together.
     task test_reset_sweep();
       logic [31:0] data;
-      realtime round_trip;
-      realtime start;
+      longint round_trip_cycles;
+      longint start_cycle;
       int steps;
 
-      start = $realtime;
+      start_cycle = bench.fab_cycle;
       send(OPCODE_READ, ADDRESS_FIT_WINDOW, 32'h0);
       wait_reply(ADDRESS_FIT_WINDOW, data);
-      round_trip = $realtime - bench.last_accept_time;
-      steps = int'((round_trip + 3.0) / 0.6) + 1;
-      $display("read round trip %0.3f ns, %0d reset offsets for each pin choice", round_trip, steps);
+      round_trip_cycles = bench.fab_cycle - bench.last_accept_cycle;
+      steps = int'((round_trip_cycles * 1000 + 3000) / 600) + 1;
+      $display("read round trip %0d clk_fab cycles, %0d reset offsets for each pin choice", round_trip_cycles, steps);
 
       for (int which = 0; which < 3; which++) begin
         for (int step = 0; step < steps; step++) begin
@@ -1155,8 +1233,7 @@ package cal_bench_pkg;
           send(OPCODE_WRITE, ADDRESS_FIT_WINDOW, 32'h0000_1020);
           send(OPCODE_READ, ADDRESS_FIT_WINDOW, 32'h0);
           fork
-            pulse_reset(which, 16.0, real'(random_below(8000)) / 1000.0,
-                        step * 0.6 + real'(random_below(600)) / 1000.0, target);
+            pulse_reset(which, MINIMUM_RESET_PS, random_below(8000), step * 600 + random_below(600), target);
             recover_from_reset($sformatf("minimum reset, pin choice %0d, offset step %0d", which, step));
           join
         end
@@ -1171,7 +1248,7 @@ package cal_bench_pkg;
         start_run(12'h000, 250);
         smp_cycles(random_below(1800));
         fork
-          pulse_reset(i % 3, 16.0, real'(random_below(4000)) / 1000.0);
+          pulse_reset(i % 3, MINIMUM_RESET_PS, random_below(4000));
           recover_from_reset($sformatf("minimum reset %0d in a run", i));
         join
       end
@@ -1179,7 +1256,105 @@ package cal_bench_pkg;
       stimulus.delete();
       add_random(500, 0);
       calibrate("after reset sweep", 12'h000, 400, 32'h0000_FF00);
-      $display("reset sweep took %0.0f ns", $realtime - start);
+      $display("reset sweep took %0d clk_fab cycles", bench.fab_cycle - start_cycle);
+    endtask
+
+    // CAPTURE
+    // Arms one capture and waits until the top module has driven it.
+    task capture(int domain, logic [95:0] codes);
+      int done_before;
+      done_before = bench.captures_done;
+      bench.capture_loads = 0;
+      bench.capture_domain = domain;
+      bench.capture_codes = codes;
+      bench.capture_armed = 1'b1;
+      wait (bench.captures_done > done_before);
+    endtask
+
+    function string domain_name(int domain);
+      return domain == 0 ? "clk_smp" : "clk_fab";
+    endfunction
+
+    // At-speed capture in each domain. The clk_fab controller passes two
+    // edges, each loading the outbound register once, and the clk_smp
+    // controller passes none of them. In a run the clk_smp controller's two
+    // edges take the held tap beat twice and the clk_fab one's take it never.
+    // The block then carries on as if its clocks had paused.
+    task test_capture();
+      logic [31:0] data;
+      logic [63:0] word;
+      logic [63:0] expected[$];
+      logic [95:0] codes;
+      logic [31:0] count;
+      int split;
+
+      // replies held in the outbound FIFO, in idle
+      for (int domain = 1; domain >= 0; domain--) begin
+        bench.ready_mode = READY_LOW;
+        for (int i = 0; i < 10; i++) begin
+          send(OPCODE_WRITE, ADDRESS_SAMPLE_COUNT, 32'(2000 + 16 * domain + i));
+          send(OPCODE_READ, ADDRESS_SAMPLE_COUNT, 32'h0);
+        end
+        wait_commands_sent(2000);
+        fab_cycles(100);
+        capture(domain, random_codes());
+        if (bench.capture_loads != 2 * domain) begin
+          fail($sformatf("%s capture: the outbound register loaded %0d times, expected %0d", domain_name(domain),
+                         bench.capture_loads, 2 * domain));
+        end
+        bench.ready_mode = READY_RANDOM;
+        for (int i = 0; i < 10; i++) begin
+          wait_reply(ADDRESS_SAMPLE_COUNT, data);
+          if (data !== 32'(2000 + 16 * domain + i)) begin
+            fail($sformatf("%s capture: held reply %0d reads %08h", domain_name(domain), i, data));
+          end
+        end
+        bench.ready_mode = READY_HIGH;
+        expect_quiet($sformatf("%s capture in idle", domain_name(domain)));
+      end
+
+      // both captures in the middle of accumulate
+      stimulus.delete();
+      add_random(300, 10);
+      split = stimulus.size();
+      codes = random_codes();
+      add_beat(1'b1, codes);
+      add_beat(1'b1, codes);
+      add_random(300, 10);
+      count = count_valid() - 10;
+      configure(12'h000, count, 32'h0000_FF00);
+      expect_quiet("capture before run");
+      clear_model();
+      expected_saturation = '0;
+      send(OPCODE_RUN, 8'h00, random32());
+      wait_commands_sent(200);
+      wait_state(STATE_ACCUMULATE);
+      drive_stimulus(12'h000, count, split);
+      wait_tap_idle();
+      fab_cycles(20);
+      capture(1, random_codes());
+      if (bench.capture_loads != 0) begin
+        fail($sformatf("clk_fab capture in accumulate: %0d outbound loads from an empty FIFO", bench.capture_loads));
+      end
+      capture(0, codes);
+      if (bench.capture_loads != 0) begin
+        fail($sformatf("clk_smp capture in accumulate: %0d outbound loads", bench.capture_loads));
+      end
+      release_held(2);
+      expected = expected_tables(histogram, 12'h000, 32'h0000_FF00, LANES);
+      expected_saturation = saturation_flags(histogram, 12'h000);
+      wait_status(CAUSE_DONE, word, 40000);
+      expected_runs++;
+      check_done(word);
+      compare_tables("captures in accumulate", expected, 1'b0);
+      wait_tap_idle();
+      expect_status_register(STATE_IDLE);
+      expect_register(ADDRESS_RUN_COUNT, 32'(expected_runs));
+      expect_quiet("captures in accumulate");
+
+      stimulus.delete();
+      add_random(500, 10);
+      calibrate("after captures", 12'h000, 400, 32'h0000_FF00);
     endtask
 
     task run(string test_name);
@@ -1195,6 +1370,7 @@ package cal_bench_pkg;
         "workload": test_workload();
         "patterns": test_patterns();
         "saturation": test_saturation();
+        "saturation_word": test_saturation_word();
         "masks": test_masks();
         "backpressure": test_backpressure();
         "commands": test_commands();
@@ -1202,6 +1378,7 @@ package cal_bench_pkg;
         "reset_smp": test_reset_domain(0);
         "reset_fab": test_reset_domain(1);
         "reset_sweep": test_reset_sweep();
+        "capture": test_capture();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

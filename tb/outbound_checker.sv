@@ -22,6 +22,12 @@ module outbound_checker
   bit offered = 1'b0;
   logic [63:0] offered_word;
 
+  // CAPTURE STATE
+  bit in_test_mode = 1'b0;
+  logic held_valid;
+  logic held_ready;
+  logic [63:0] held_data;
+
   function automatic void take_word(logic [63:0] word);
     logic [3:0] kind;
     kind = word_type(word);
@@ -135,9 +141,33 @@ module outbound_checker
       end
     end
 
+    // CAPTURE
+    // In test mode the design takes only its controller's capture edges. The
+    // bench holds out_ready high through them, so every load of the output
+    // register shows as a change and the word it replaced was taken.
+    if (bench.test_mode === 1'b1) begin
+      if (!in_test_mode) begin
+        in_test_mode = 1'b1;
+      end else if (bench.out_valid !== held_valid || bench.out_data !== held_data) begin
+        bench.capture_loads++;
+        if (held_valid === 1'b1 && held_ready !== 1'b1) begin
+          fail($sformatf("outbound word %016h replaced in test mode with out_ready low", held_data));
+        end else if (enabled && held_valid === 1'b1) begin
+          take_word(held_data);
+        end
+      end
+      held_valid = bench.out_valid;
+      held_ready = bench.out_ready;
+      held_data = bench.out_data;
+    end else if (in_test_mode) begin
+      in_test_mode = 1'b0;
+    end
+
     // OUTBOUND HANDSHAKE
     // Beats may still pass in the first three edges after a pin falls.
-    if (enabled && (!pins_low || edges_since_fall < 4)) begin
+    if (in_test_mode) begin
+      offered = 1'b0;
+    end else if (enabled && (!pins_low || edges_since_fall < 4)) begin
       if (!pins_low && offered && bench.out_valid !== 1'b1) begin
         fail($sformatf("bench.out_valid fell without a transfer while offering %016h", offered_word));
       end
