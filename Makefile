@@ -43,14 +43,22 @@ $(eval $(call stamp,place,$(RESULTS_DIR)/3_power.odb $(FLOW_SDC) flow/lib.tcl fl
 $(eval $(call stamp,def,$(RESULTS_DIR)/4_place.odb flow/write_def.tcl,$(PLATFORM_VARS) TAP_CELL_NAME))
 $(foreach m,$(MODES),$(eval $(call stamp,timing_$(m),$(RESULTS_DIR)/4_place.odb $(call MODE_SDC,$(m)) flow/lib.tcl flow/timing.tcl,$(PLATFORM_VARS))))
 
-CORNER_VARS = $(PLACE_VARS) CORNERS FAST_LIB_FILES CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS SET_RC_TCL
-CTS_VARS = $(CORNER_VARS) MACRO_PLACE_HALO CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS \
+CORNER_VARS = $(PLACE_VARS) CORNERS FAST_LIB_FILES CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS SET_RC_TCL SHIFT_SDC_FILE
+CTS_VARS = $(CORNER_VARS) MACRO_PLACE_HALO PORT_BUFFER CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_VARS = $(CORNER_VARS) SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENT FILL_CELLS
 BACK_END_TCL = flow/lib.tcl flow/corners.tcl
 
-$(eval $(call stamp,cts,$(RESULTS_DIR)/4_place.odb $(FLOW_SDC) $(BACK_END_TCL) flow/clock_report.tcl flow/cts.tcl,$(CTS_VARS)))
-$(eval $(call stamp,route,$(RESULTS_DIR)/5_cts.odb $(FLOW_SDC) $(BACK_END_TCL) flow/route.tcl,$(ROUTE_VARS)))
+$(eval $(call stamp,cts,$(RESULTS_DIR)/4_place.odb $(wildcard constraints/*.sdc) $(BACK_END_TCL) flow/clock_report.tcl flow/cts.tcl,$(CTS_VARS)))
+$(eval $(call stamp,route,$(RESULTS_DIR)/5_cts.odb $(wildcard constraints/*.sdc) $(BACK_END_TCL) flow/route.tcl,$(ROUTE_VARS)))
+
+# The ECO stage runs only when ECO_ENDPOINTS names a file of endpoints; the
+# final stage then takes its database in place of the routed one.
+ECO_ENDPOINTS ?=
+ECO_SPEF_DIR ?= build/signoff/$(DESIGN_NAME)/parasitics
+ROUTED_ODB = $(RESULTS_DIR)/$(if $(ECO_ENDPOINTS),5_eco,5_route).odb
+$(eval $(call stamp,eco,$(RESULTS_DIR)/5_route.odb $(ECO_ENDPOINTS) $(wildcard constraints/*.sdc) $(BACK_END_TCL) flow/eco.tcl,$(ROUTE_VARS) RCX_RULES ECO_SPEF_DIR ECO_SPEF_FILES ECO_HOLD_CELL))
+$(eval $(call stamp,final,$(ROUTED_ODB) $(BACK_END_TCL) flow/finish.tcl,$(CORNER_VARS)))
 
 # STAGES
 
@@ -85,6 +93,68 @@ $(RESULTS_DIR)/5_route.odb: $(STAMPS)/route.sha256
 	SDC_FILE=$(FLOW_SDC) $(PNR) -exit flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
 	@grep -h '^STAGE\|^TIMING' $(LOGS)/5_route.log
 
+$(RESULTS_DIR)/5_eco.odb: $(STAMPS)/eco.sha256
+	SDC_FILE=$(FLOW_SDC) ECO_ENDPOINTS=$(ECO_ENDPOINTS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  $(PNR) -exit flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || { tail -20 $(LOGS)/5_eco.log; exit 1; }
+	@grep -h '^STAGE\|^TIMING' $(LOGS)/5_eco.log
+
+FINAL = $(addprefix $(RESULTS_DIR)/6_final.,odb def v lef)
+
+$(FINAL) &: $(STAMPS)/final.sha256
+	ROUTED_ODB=$(ROUTED_ODB) $(PNR) -exit flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
+	@grep -h '^STAGE\|^SLVT' $(LOGS)/6_final.log
+
+# GDS
+
+# KLayout finds the LEFs of the technology file relative to the DEF's own
+# folder, so the file is written for build/flow. The macros have no layout
+# and stream as empty cells.
+KLAYOUT_TECH = $(RESULTS_DIR)/klayout.lyt
+GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile_64x64|fakeram7_64x256
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(RESULTS_DIR)
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(KLAYOUT_TECH)
+	GDS_ALLOW_EMPTY='^($(GDS_ALLOW_EMPTY))$$' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$< \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	@grep -h 'WARNING\|ERROR' $(LOGS)/6_gds.log || true
+
+# HAND-OFF VIEWS
+
+# Liberty and SPEF come from one session a corner, with constraints that
+# name no driving cell, since a driver would count into every arc. Each
+# mode's constraints are written flat against this layout's clock arrival.
+HANDOFF_DIR = $(RESULTS_DIR)/handoff
+VIEW_SDC_DIR = $(HANDOFF_DIR)/undriven
+HANDOFF = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME).,lef v slow.lib fast.lib slow.spef fast.spef) \
+  $(foreach m,$(MODES),$(HANDOFF_DIR)/$(m).sdc)
+
+$(VIEW_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	for file in constraints/*.sdc; do sed '/^set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib $(HANDOFF_DIR)/$(DESIGN_NAME).%.spef &: $(RESULTS_DIR)/6_final.odb $(VIEW_SDC_DIR)/func.sdc flow/views.tcl
+	VIEW_CORNER=$* SDC_FILE=$(VIEW_SDC_DIR)/func.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(PNR) -exit flow/views.tcl > $(LOGS)/view_$*.log 2>&1 || { tail -20 $(LOGS)/view_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/%.sdc: $(RESULTS_DIR)/6_final.odb $(call MODE_SDC,%) flow/mode_sdc.tcl
+	@mkdir -p $(@D)
+	MODE=$* SDC_FILE=$(call MODE_SDC,$*) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(PNR) -exit flow/mode_sdc.tcl > $(LOGS)/sdc_$*.log 2>&1 || { tail -20 $(LOGS)/sdc_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).%: $(RESULTS_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# PICTURES
+
+$(RESULTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ DEF_FILE=$< $(OPENROAD) -exit flow/image.tcl > $(LOGS)/image_final.log 2>&1
+
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
 scan: $(RESULTS_DIR)/2_scan.odb
 power: $(RESULTS_DIR)/3_power.odb
@@ -93,6 +163,11 @@ def: $(RESULTS_DIR)/4_place.def $(RESULTS_DIR)/4_place.v
 timing: $(foreach m,$(MODES),$(RESULTS_DIR)/timing_$(m).rpt)
 cts: $(RESULTS_DIR)/5_cts.odb
 route: $(RESULTS_DIR)/5_route.odb
+eco: $(RESULTS_DIR)/5_eco.odb
+final: $(FINAL)
+gds: $(RESULTS_DIR)/6_final.gds
+handoff: $(HANDOFF)
+images: $(RESULTS_DIR)/4_place.png $(RESULTS_DIR)/6_final.png
 
 # CHECKS
 
@@ -119,3 +194,47 @@ $(RESULTS_DIR)/4_place.png: $(RESULTS_DIR)/4_place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ DEF_FILE=$< $(OPENROAD) -exit flow/image.tcl > $(LOGS)/image.log 2>&1
 
 test: check-floorplan early
+
+# SIGN-OFF
+
+# Every level is built again from the sources, to GDS and the hand-off
+# views, before the sign-off command and the project's own checks run.
+signoff:
+	rm -rf $(RESULTS_DIR) $(SYNTH_DIR)
+	$(MAKE) gds handoff
+	signoff run signoff/$(DESIGN_NAME).toml
+	$(MAKE) own-checks
+
+# The project's own checks on the final layout, listed as they are written.
+OWN_CHECKS =
+
+own-checks: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds
+	@$(foreach check,$(OWN_CHECKS),$(check) &&) true
+
+include scripts/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The model's tests, the sign-off command's lock, design, bench and mutant checks, the flow through
+# global placement with its guard, the placed netlist proved equal to the RTL, the early sign-off
+# of the placed layout and the floorplan check. Every step runs, and the last line counts them.
+CI_STEPS = ci-model ci-signoff guard guard-bad equiv-layout ci-early check-floorplan
+CI_ONLY = lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-signoff ci-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-signoff:
+	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_ONLY) -j 8 --out build/signoff/ci
+
+ci-early: $(RESULTS_DIR)/4_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/4_place.def -j 8 --out build/signoff/ci-early

@@ -40,6 +40,11 @@ export MAX_ROUTING_LAYER = M7
 export CORNERS = slow fast
 export FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
 
+# Buffer beside each port that switches.
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+# Shift mode's constraints, timed with the flow's from the clock tree on.
+export SHIFT_SDC_FILE = constraints/shift.sdc
+
 # CLOCK TREE
 # Every clock-tree cell is SLVT. Clock wires are estimated on M5, the
 # middle of the layers that leaves and trunks take, and trunks route on M6
@@ -61,5 +66,12 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 # Capacity kept back on every routing layer for the detailed router.
 export ROUTE_LAYER_ADJUSTMENT = 0.25
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# Fill of each flavour, since the filler's implant must match its neighbours'.
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO
+# Sign-off names its parasitics by the kit's corner; each maps to ours.
+export ECO_SPEF_FILES = slow SS.spef fast FF.spef shift_fast FF.spef
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R

@@ -31,20 +31,27 @@ proc read_flow_constraints {} {
 
 # Port budgets follow the mean clock arrival once the tree stands, so the
 # constraints are read after the parasitics that the arrival depends on.
+# The flow's own constraints drop hold on the crossings for every clock,
+# but in shift both trees carry scan_clk, and the synchronizers, which are
+# on no chain, then see true hold checks. So shift mode is timed too, at the
+# fast corner, and repairs mend its hold.
 proc read_constraints_after_tree {} {
   set ::clock_tree_built 1
+  set_mode flow
   read_flow_constraints
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+  set_mode flow
 }
 
 proc report_corners {stage} {
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
+  foreach scene [sta::scenes] {
     set figures {}
     foreach side {max min} {
       lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
       lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
     }
-    puts [format "TIMING %s %s WNS %.1f TNS %.1f HOLD %.1f HOLD_TNS %.1f" $stage $corner {*}$figures]
+    puts [format "TIMING %s %s WNS %.1f TNS %.1f HOLD %.1f HOLD_TNS %.1f" $stage [$scene name] {*}$figures]
   }
 }
 

@@ -10,6 +10,32 @@ set block [ord::get_db_block]
 # RTL's own cells, so the tree builder neither copies nor resizes them.
 set_dont_touch [get_cells {*u_icg *u_mux.u_mux *u_mux.u_select_inv}]
 
+# PORT BUFFERS
+
+# Every input that switches reaches the logic through a buffer of its own
+# beside the pin. Inputs whose net already ends at a lone buffer are left as
+# they are, and outputs leave straight from their registers.
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk_smp clk_fab scan_clk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
+    -buffer_name port_buffer_$count -net_name port_buffer_net_$count
+  incr count
+}
+# Repair would take a buffer on a path with slack to spare out again.
+if {$count > 0} {
+  set_dont_touch [get_cells port_buffer_*]
+}
+puts "input buffers added: $count"
+detailed_placement
+
 # UNIT CLOCK GATES
 
 # The placer leaves each unit gate near its enable logic, often far from the
@@ -39,7 +65,7 @@ detailed_placement
 
 # The tree builder gives macros a tree of their own, clocked well ahead of
 # the registers beside them. Their clock pins leave the nets for the build
-# and join the nearest leaf of their own gate's register tree after it.
+# and hang on their own gate's register tree after it.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -104,7 +130,7 @@ foreach {iterm root} $macro_clocks {
     }
   }
   set name "[plain_name $inst]_clock_leaf"
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   if {$best eq ""} {
     set parent $root
@@ -133,10 +159,11 @@ puts "macro leaf buffers on the register tree: $hung"
 
 # TRUNK RULE
 
-# Nets of the tree that reach no register or macro are the trunks: they take
-# the upper layers with double width and spacing, which halves their
-# resistance and coupling.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Nets of the tree that reach no register or macro are the trunks, routed on
+# M6 and M7 at double spacing, which halves their coupling. The kit's width
+# table on M6 and M7 allows 32 nm and then 160 nm, so a double width of
+# 64 nm is not legal there and the wires keep the least width.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

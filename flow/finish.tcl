@@ -1,6 +1,20 @@
 source [file dirname [info script]]/corners.tcl
 load_corners $::env(ROUTED_ODB)
 
+# NAMES
+
+# A Verilog netlist can't hold a net and a cell of one name, and a SPEF
+# then annotates the wrong one, so such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from cells: $renamed"
+
 # FINAL DATABASE
 
 # The database and the DEF are written before any extraction, which drops
