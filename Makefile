@@ -205,11 +205,9 @@ signoff:
 	signoff run signoff/$(DESIGN_NAME).toml
 	$(MAKE) own-checks
 
-# The project's own checks on the final layout, listed as they are written.
-OWN_CHECKS =
-
+# The project's own checks on the final layout hang on this target from
+# their own include.
 own-checks: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds
-	@$(foreach check,$(OWN_CHECKS),$(check) &&) true
 
 include scripts/checks.mk
 

@@ -13,8 +13,9 @@ set_dont_touch [get_cells {*u_icg *u_mux.u_mux *u_mux.u_select_inv}]
 # PORT BUFFERS
 
 # Every input that switches reaches the logic through a buffer of its own
-# beside the pin. Inputs whose net already ends at a lone buffer are left as
-# they are, and outputs leave straight from their registers.
+# beside the pin. Inputs that nothing reads, or whose net already ends at a
+# lone buffer, are left as they are, and outputs leave straight from their
+# registers.
 set count 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -22,6 +23,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
   if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     continue
   }
@@ -129,8 +133,8 @@ foreach {iterm root} $macro_clocks {
       set best_distance $distance
     }
   }
-  set name "[plain_name $inst]_clock_leaf"
-  set net [odb::dbNet_create $block ${name}_net]
+  set name macro_clock_leaf_$hung
+  set net [odb::dbNet_create $block macro_clock_net_$hung]
   $net setSigType CLOCK
   if {$best eq ""} {
     set parent $root
