@@ -78,6 +78,14 @@ scheme = "static"
 from = ["test_domain"]
 reason = "the tester sets test_domain before shift and holds it through the pattern"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["in_data[32]", "in_data[33]", "in_data[34]", "in_data[35]", "in_data[36]", "in_data[37]", "in_data[38]",
+  "in_data[39]", "in_data[40]", "in_data[41]", "in_data[42]", "in_data[43]", "in_data[44]", "in_data[45]", "in_data[46]",
+  "in_data[47]", "in_data[48]", "in_data[49]", "in_data[50]", "in_data[51]"]
+reason = "bits 51 to 32 of an inbound packet are ignored by the specification, so the link drops them at its pin registers"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "fit_solver"
