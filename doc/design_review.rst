@@ -31,7 +31,7 @@ First review
      - A reset of one domain leaves the other domain's port open while the logic behind it is in reset, so words are accepted and lost.
      - high
      - Both pins are synchronized in both domains. The links close on a clk_fab edge within four edges, and each domain enters reset only after that.
-     - ``reset_smp``, ``reset_fab`` and ``reset_sweep``: the outbound checker fails any beat from the fourth clk_fab edge after a pin falls until the links reopen. The crossings check of a full sign-off has not run yet.
+     - ``reset_smp``, ``reset_fab`` and ``reset_sweep``: the outbound checker fails any beat from the fourth clk_fab edge after a pin falls until the links reopen. The crossings check of the first full sign-off passes with the reset pins as synchronizer crossings in func.
    * - R4
      - Outbound words carry no framing, so after a cut the corrector reads later headers as residuals.
      - high
@@ -41,7 +41,7 @@ First review
      - Clock insertion over 350 ps with RVT clock cells across the 256 um reach.
      - high
      - SLVT clock cells, trunks on M6 and M7 with a double-width rule, clock pins low on the west edge and a per-segment budget.
-     - Not run yet: the first clock tree and the project's skew and insertion script come with the first full pass.
+     - ``runs/04_first_full_pass.rst``: the first tree missed (392 ps, 80 ps of skew) with the unit gates left by their enable logic; with the gates among their registers and a leaf buffer per macro, ``make own-checks`` measures 301 ps and 32 ps for clk_smp and 210 ps and 23 ps for clk_fab at the slow corner, macros counted. The trunk (139 ps) and leaves (107 ps) miss their shares of the per-segment budget while the total fits.
    * - R6
      - A registered ``out_ready`` sends each word twice or halves the link rate.
      - medium
@@ -51,7 +51,7 @@ First review
      - Shift mode leaves the controllers' counters unclocked, and case analysis on ``scan_en`` hides shift hold from the flow.
      - medium
      - clk_smp and clk_fab are defined in every mode, and the flow's SDC leaves ``scan_en`` and ``test_mode`` free.
-     - The early sign-off run in CI on every landing (constraints, exceptions). Shift hold at FF waits for the first routed sign-off.
+     - The early sign-off run in CI on every landing (sdc, constrained, exceptions). The first routed sign-off passes slack in all three modes at SS and FF, shift hold at FF included (10.1 ps), after the flow was made to time shift at the fast corner (``runs/04_first_full_pass.rst``).
    * - R8
      - The histogram write latency was counted as seven cycles.
      - medium
@@ -79,12 +79,12 @@ Second review
      - A reset pin clears ``in_ready`` and ``out_valid`` asynchronously, inside the neighbours' setup window, and the flops that would do it need a clear that scan flops lack.
      - high
      - No asynchronous clear remains. The pins are synchronized into clk_fab, the links close from ordinary flops, and the internal resets start only after the links are closed.
-     - The reset runs check that the links close by the fourth clk_fab edge and that no logic enters reset before; clocks and crossings in sign-off once routed.
+     - The reset runs check that the links close by the fourth clk_fab edge and stay closed until both domains are out of reset. The crossings and clocks checks of the routed sign-off pass. That no domain enters reset before the links close rests on the reset chains' lengths (six clk_smp edges against four clk_fab edges); the bench cannot see it at the ports.
    * - S2
      - The insertion fallback lets flops without a unit gate see a free-running clock in capture, in both domains.
      - high
      - The fallback is removed; the root gate stays in each controller.
-     - The gate-level simulation of each controller through shift, capture and shift, with ``test_domain`` at each value, is not written yet.
+     - ``make own-checks`` (clock pulses): on the routed netlist, each controller through shift, capture and shift with ``test_domain`` at each value gives exactly one launch and one capture pulse of full width in its own domain and none in the other. The bench run ``capture`` checks the same at the ports.
    * - S3
      - A corrector that holds ``out_ready`` low from cycle 416 to 816 lets the third pass overwrite sums the solver has not read, and two slices get wrong tables silently.
      - high
@@ -94,7 +94,7 @@ Second review
      - A unit whose gate is closed never samples its synchronous reset, so it keeps a random state from power-up.
      - high
      - Every unit gate is forced open while its domain is in reset.
-     - Sign-off's gate-level runs start from random states; the four-state simulation of the RTL is not written yet.
+     - ``make own-checks`` (unknown outputs): a four-state RTL run in which no control output is unknown after reset, through a run cut by a reset of both pins. Sign-off's gate-level runs start from random states.
    * - S5
      - The residual of an empty code is undefined and can reach the corrector as -256 LSB.
      - medium

@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. Slacks are the worst over modes at the slow corner for setup and over both corners
+for hold, in ps. Area is the standard-cell area with scan flops, clock tree and repair buffers (um2).
+
+=== ======================================= ============ ====== ====== ====== ========= ===== ========= ================
+Run Record                                  Stage        WNS    TNS    Hold   Overflow  DRC   Area      Cells
+=== ======================================= ============ ====== ====== ====== ========= ===== ========= ================
+1   01_first_synthesis (4 lanes)            synthesis    4      0      --     --        --    12,004    52,968
+2   01_first_synthesis (3 lanes)            synthesis    5      0      --     --        --    11,301    48,521
+3   02_first_placement (4 lanes)            placement    -7.6   -7.6   -6.7   --        --    8,676     52,968
+4   04_first_full_pass, first tree          clock tree   4.1    0      -25.6  --        --    --        --
+5   04_first_full_pass (3 lanes)            sign-off     21.1   0      10.1   2         0     8,588     57,274
+=== ======================================= ============ ====== ====== ====== ========= ===== ========= ================
+
+Synthesis slack is the synthesis tool's estimate with a layout model. Run 4 is the tree before timing repair; hold was then
+repaired. Run 5's figures are the sign-off command's, except overflow, which is the router's.
