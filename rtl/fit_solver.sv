@@ -176,10 +176,16 @@ module fit_solver
   assign skip = scan_open && scan_masked;
   assign pass_end = (take || skip) && scan_lane == LANE_BITS'(INTERP_LANES - 1);
 
+  // With three lanes the 2-bit index has a code past the last lane, which reset never
+  // leaves in it but a power-up can. That code reads lane 0, so no state reads outside the arrays.
+  logic [LANE_BITS-1:0] read_lane;
+
+  assign read_lane = 32'(scan_lane) < INTERP_LANES ? scan_lane : '0;
+
   always_ff @(posedge clk) begin
     if (take) begin
-      sum_e <= lane_sum_e[scan_lane][scan_pass[0]];
-      sum_xe <= lane_sum_xe[scan_lane][scan_pass[0]];
+      sum_e <= lane_sum_e[read_lane][scan_pass[0]];
+      sum_xe <= lane_sum_xe[read_lane][scan_pass[0]];
       fit_slice <= scan_slice;
     end
   end
