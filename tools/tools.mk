@@ -41,7 +41,8 @@ space := $(empty) $(empty)
 comma := ,
 EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(EQUIV_LIBS))))
 EQUIV_DIR = build/equiv
-EQUIV_WALL_S = 3600
+# Both proofs take seconds, so a search that runs ten minutes has no answer coming.
+EQUIV_WALL_S = 600
 LAYOUT_NETLIST ?= build/flow/4_place.v
 
 # Writes the job from tools/equiv.yaml.in into folder $(1) and runs it.
