@@ -199,11 +199,13 @@ test: check-floorplan early
 
 # Every level is built again from the sources, to GDS and the hand-off
 # views, before the sign-off command and the project's own checks run.
+# Both run whatever the other gives, and the target fails if either does.
 signoff:
 	rm -rf $(RESULTS_DIR) $(SYNTH_DIR)
 	$(MAKE) gds handoff
-	signoff run signoff/$(DESIGN_NAME).toml
-	$(MAKE) own-checks
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # The project's own checks on the final layout hang on this target from
 # their own include.
@@ -212,11 +214,12 @@ own-checks: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
-# The model's tests, the sign-off command's lock, design, bench and mutant checks, the flow through
-# global placement with its guard, the placed netlist proved equal to the RTL, the early sign-off
-# of the placed layout and the floorplan check. Every step runs, and the last line counts them.
+# The model's tests, the sign-off command's lock, design, bench, mutant and coverage checks
+# (coverage since the RTL freeze), the flow through global placement with its guard, the placed
+# netlist proved equal to the RTL, the early sign-off of the placed layout and the floorplan
+# check. Every step runs, and the last line counts them.
 CI_STEPS = ci-model ci-signoff guard guard-bad equiv-layout ci-early check-floorplan
-CI_ONLY = lock,design,bench,mutants
+CI_ONLY = lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-signoff ci-early
 ci:
