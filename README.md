@@ -43,18 +43,18 @@ Closed:
 
 - Specification, interface, integration notes and the design review table (`doc/`).
 - RTL at full size with `INTERP_LANES` = 3, chosen from the first synthesis. **The RTL is frozen** as of commit
-  `38d150c`; every later RTL change needs a reason from a report, a review or a failing test.
+  `6040807`, whose change to the fit solver's lane index came from a synthesis warning and an equivalence check without an
+  answer; every later RTL change needs a reason from a report, a review or a failing test.
 - Bench: 12 runs pass in the sign-off command, mutants 26 of 30 (control 20 of 20), coverage 99.8% of lines and branches.
 - Constraints for the three modes, with a reason for each exception; the early sign-off passes on the placed layout.
 - Flow from synthesis to GDS and the hand-off views, with scan, clock trees, routing and an ECO stage.
 - Every sign-off check but `ir` passes on the routed layout, and the project's own checks pass.
+- The placed netlist is proved equal to the RTL (`make equiv-layout`, about 10 s).
 
 Open (each is listed in `signoff/pending`):
 
 - Static IR drop fails at the macros: the drop analysis puts each macro's current on a node that the grid does not feed.
 - Global routing ends with 2 tracks of overflow on M2 above slice 7's macro, though detailed routing is clean.
-- The equivalence of the placed netlist with the RTL is inconclusive at three lanes in our own job (it proved at four);
-  sign-off's own `equiv` and `rtl` checks of the final netlist pass.
 - The locked planned size is 100,000 cells where the requirements plan about 50,000; our own check holds the count to
   1.5 times 50,000.
 
