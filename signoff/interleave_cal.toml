@@ -93,15 +93,43 @@ text = ["default: begin"]
 reason = "the state register holds only its five named codes from reset, and no input leads to the three unused codes"
 
 # POWER
-# The chip grid drops onto the block's M6 straps about every 40 um each way.
+# The chip's bumps sit 40 um apart for each rail, VDD and VSS alternating, in rows over the
+# histogram macros and 40 um above them. Each bump is a 16 um pad that meets the M9 straps
+# under it, so every such strap is fed at five points 4 um apart.
 [power]
 sources.VDD = [
-  ["M6", 20.0, 13.464], ["M6", 60.0, 13.464], ["M6", 100.0, 13.464], ["M6", 140.0, 13.464], ["M6", 180.0, 13.464],
-  ["M6", 20.0, 56.664], ["M6", 60.0, 56.664], ["M6", 100.0, 56.664], ["M6", 140.0, 56.664], ["M6", 180.0, 56.664],
-  ["M6", 20.0, 99.864], ["M6", 60.0, 99.864], ["M6", 100.0, 99.864], ["M6", 140.0, 99.864], ["M6", 180.0, 99.864],
+  ["M9", 18.28, 21.0], ["M9", 18.28, 25.0], ["M9", 18.28, 29.0], ["M9", 18.28, 33.0], ["M9", 18.28, 37.0],
+  ["M9", 61.48, 21.0], ["M9", 61.48, 25.0], ["M9", 61.48, 29.0], ["M9", 61.48, 33.0], ["M9", 61.48, 37.0],
+  ["M9", 93.88, 21.0], ["M9", 93.88, 25.0], ["M9", 93.88, 29.0], ["M9", 93.88, 33.0], ["M9", 93.88, 37.0],
+  ["M9", 137.08, 21.0], ["M9", 137.08, 25.0], ["M9", 137.08, 29.0], ["M9", 137.08, 33.0], ["M9", 137.08, 37.0],
+  ["M9", 180.28, 21.0], ["M9", 180.28, 25.0], ["M9", 180.28, 29.0], ["M9", 180.28, 33.0], ["M9", 180.28, 37.0],
+  ["M9", 39.88, 61.0], ["M9", 39.88, 65.0], ["M9", 39.88, 69.0], ["M9", 39.88, 73.0], ["M9", 39.88, 77.0],
+  ["M9", 72.28, 61.0], ["M9", 72.28, 65.0], ["M9", 72.28, 69.0], ["M9", 72.28, 73.0], ["M9", 72.28, 77.0],
+  ["M9", 83.08, 61.0], ["M9", 83.08, 65.0], ["M9", 83.08, 69.0], ["M9", 83.08, 73.0], ["M9", 83.08, 77.0],
+  ["M9", 115.48, 61.0], ["M9", 115.48, 65.0], ["M9", 115.48, 69.0], ["M9", 115.48, 73.0], ["M9", 115.48, 77.0],
+  ["M9", 158.68, 61.0], ["M9", 158.68, 65.0], ["M9", 158.68, 69.0], ["M9", 158.68, 73.0], ["M9", 158.68, 77.0],
+  ["M9", 18.28, 101.0], ["M9", 18.28, 105.0], ["M9", 18.28, 109.0], ["M9", 18.28, 113.0], ["M9", 18.28, 117.0],
+  ["M9", 61.48, 101.0], ["M9", 61.48, 105.0], ["M9", 61.48, 109.0], ["M9", 61.48, 113.0], ["M9", 61.48, 117.0],
+  ["M9", 93.88, 101.0], ["M9", 93.88, 105.0], ["M9", 93.88, 109.0], ["M9", 93.88, 113.0], ["M9", 93.88, 117.0],
+  ["M9", 137.08, 101.0], ["M9", 137.08, 105.0], ["M9", 137.08, 109.0], ["M9", 137.08, 113.0], ["M9", 137.08, 117.0],
+  ["M9", 180.28, 101.0], ["M9", 180.28, 105.0], ["M9", 180.28, 109.0], ["M9", 180.28, 113.0], ["M9", 180.28, 117.0],
 ]
 sources.VSS = [
-  ["M6", 20.0, 13.080], ["M6", 60.0, 13.080], ["M6", 100.0, 13.080], ["M6", 140.0, 13.080], ["M6", 180.0, 13.080],
-  ["M6", 20.0, 56.280], ["M6", 60.0, 56.280], ["M6", 100.0, 56.280], ["M6", 140.0, 56.280], ["M6", 180.0, 56.280],
-  ["M6", 20.0, 99.480], ["M6", 60.0, 99.480], ["M6", 100.0, 99.480], ["M6", 140.0, 99.480], ["M6", 180.0, 99.480],
+  ["M9", 34.48, 21.0], ["M9", 34.48, 25.0], ["M9", 34.48, 29.0], ["M9", 34.48, 33.0], ["M9", 34.48, 37.0],
+  ["M9", 77.68, 21.0], ["M9", 77.68, 25.0], ["M9", 77.68, 29.0], ["M9", 77.68, 33.0], ["M9", 77.68, 37.0],
+  ["M9", 120.88, 21.0], ["M9", 120.88, 25.0], ["M9", 120.88, 29.0], ["M9", 120.88, 33.0], ["M9", 120.88, 37.0],
+  ["M9", 153.28, 21.0], ["M9", 153.28, 25.0], ["M9", 153.28, 29.0], ["M9", 153.28, 33.0], ["M9", 153.28, 37.0],
+  ["M9", 164.08, 21.0], ["M9", 164.08, 25.0], ["M9", 164.08, 29.0], ["M9", 164.08, 33.0], ["M9", 164.08, 37.0],
+  ["M9", 12.88, 61.0], ["M9", 12.88, 65.0], ["M9", 12.88, 69.0], ["M9", 12.88, 73.0], ["M9", 12.88, 77.0],
+  ["M9", 23.68, 61.0], ["M9", 23.68, 65.0], ["M9", 23.68, 69.0], ["M9", 23.68, 73.0], ["M9", 23.68, 77.0],
+  ["M9", 56.08, 61.0], ["M9", 56.08, 65.0], ["M9", 56.08, 69.0], ["M9", 56.08, 73.0], ["M9", 56.08, 77.0],
+  ["M9", 99.28, 61.0], ["M9", 99.28, 65.0], ["M9", 99.28, 69.0], ["M9", 99.28, 73.0], ["M9", 99.28, 77.0],
+  ["M9", 131.68, 61.0], ["M9", 131.68, 65.0], ["M9", 131.68, 69.0], ["M9", 131.68, 73.0], ["M9", 131.68, 77.0],
+  ["M9", 142.48, 61.0], ["M9", 142.48, 65.0], ["M9", 142.48, 69.0], ["M9", 142.48, 73.0], ["M9", 142.48, 77.0],
+  ["M9", 174.88, 61.0], ["M9", 174.88, 65.0], ["M9", 174.88, 69.0], ["M9", 174.88, 73.0], ["M9", 174.88, 77.0],
+  ["M9", 34.48, 101.0], ["M9", 34.48, 105.0], ["M9", 34.48, 109.0], ["M9", 34.48, 113.0], ["M9", 34.48, 117.0],
+  ["M9", 77.68, 101.0], ["M9", 77.68, 105.0], ["M9", 77.68, 109.0], ["M9", 77.68, 113.0], ["M9", 77.68, 117.0],
+  ["M9", 120.88, 101.0], ["M9", 120.88, 105.0], ["M9", 120.88, 109.0], ["M9", 120.88, 113.0], ["M9", 120.88, 117.0],
+  ["M9", 153.28, 101.0], ["M9", 153.28, 105.0], ["M9", 153.28, 109.0], ["M9", 153.28, 113.0], ["M9", 153.28, 117.0],
+  ["M9", 164.08, 101.0], ["M9", 164.08, 105.0], ["M9", 164.08, 109.0], ["M9", 164.08, 113.0], ["M9", 164.08, 117.0],
 ]
