@@ -14,8 +14,8 @@ Placement and pins
 - The converter abuts the west three quarters of the south edge, and the corrector and the fabric link reach the east
   quarter.
 - Clock, reset and test pins are on the west edge on M4 and M6, with ``clk_smp`` and ``clk_fab`` low on that edge.
-- Signals use M1 to M7 inside the block. M8 and above are free over the block, apart from the supply straps that the chip grid
-  brings down.
+- Signals use M1 to M7 inside the block. The block's own supply straps take M8 and M9 as well, and its supply pins are
+  the M9 straps.
 
 Clocks
 ------
@@ -62,10 +62,11 @@ Test
 Power
 -----
 
-The block has one supply, VDD, and ground, VSS, on M5 and M6 straps. The chip grid feeds them from above. The SRAM figures
-used in the drop budget are 2.0 mW for each fakeregfile_64x64 and 5.0 mW for the fakeram7_64x256. The block takes 3% static
-drop from the point where the chip grid meets its straps. A chip that adds its own drop must share the limit between the
-levels, because the two add.
+The block has one supply, VDD, and ground, VSS. Its pins are the M9 straps, 3.2 um wide every 10.8 um. The drop budget of
+3% holds when the chip grid feeds those straps from bumps 40 um apart for each rail, VDD and VSS alternating, with a row of
+bumps over the macro row near the south edge; at 50 um the drop rose to 3.1 to 3.8%. Almost all of the block's current
+(97 of 121 mW in the workload) is drawn by the histogram macros, whose figures are the kit Liberty's plus 2.0 mW each, and
+5.0 mW for the ensemble macro. A chip that adds its own drop must share the limit between the levels, because the two add.
 
 Views
 -----

@@ -314,11 +314,20 @@ Clock tree, power and scan
 - Each domain has one tree from its controller. Skew is at most 80 ps per domain with the macros' clock pins counted, and
   insertion is at most 350 ps from the port, controller included. The macros hang on the register tree.
 - With RVT clock cells the insertion at SS is over 400 ps across the 256 um reach, so every clock-tree cell is SLVT, and the
-  trunks run on M6 and M7 with a double-width rule. The budget at SS with derate is 100 ps for the port buffer and controller,
+  trunks run on M6 and M7 with double spacing. ASAP7's width table on those layers has no double width (only 32 nm and
+  160 nm), so the router keeps the spacing rule alone. The budget at SS with derate is 100 ps for the port buffer and controller,
   120 ps for the trunk, 35 ps for a unit gate and 70 ps for the leaves. The first tree build is checked against it.
-- The power grid uses M1 and M2 rails with M5 and M6 straps, joined to each macro's M4 supply pins by a macro grid. Static
-  drop is at most 3% per rail, taking 2.0 mW per fakeregfile_64x64 and 5.0 mW for the fakeram7_64x256, fed as the chip grid
-  would feed the block.
+- The power grid uses M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um, with wide M7, M8 and M9 straps
+  above them (0.544 um every 10.8 um, 2.0 um every 6.0 um and 3.2 um every 10.8 um). Signals keep to M1 to M7, so the M7
+  straps take 12% of that layer's tracks. A macro grid crosses each macro's M4 supply bars with M5 straps every 1.08 um.
+  The block's supply pins are the M9 straps.
+- Static drop is at most 3% per rail, taking 2.0 mW per fakeregfile_64x64 and 5.0 mW for the fakeram7_64x256 on top of
+  their Liberty power, which is how sign-off counts them (8.1 mW per histogram macro in all). The chip grid feeds the M9
+  straps from bumps 40 um apart for each rail, VDD and VSS alternating, with a row of bumps over the macro row. At 50 um
+  the drop was 3.1 to 3.8%, so the bump pitch is part of the integration notes. Almost all the current (97 of 121 mW)
+  is in the macro row.
+- The clock trees are built from each controller with SLVT buffers. Each unit clock gate is moved to the middle of its
+  registers before the tree is built, and each macro gets a leaf buffer of its own.
 - There are 16 mux-D scan chains, 14 in clk_smp and 2 in clk_fab, each balanced within its domain, and none crosses domains.
   Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. The chains
   invert, since the scan flop has only QN.
