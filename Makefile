@@ -152,6 +152,11 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).%: $(RESULTS_DIR)/6_final.%
 
 # PICTURES
 
+# The global router's overflow edges, drawn over the die with its macros and pins.
+$(RESULTS_DIR)/5_congestion.png: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/5_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/5_global_route_congestion.rpt $(@:.png=.ppm)
+	convert $(@:.png=.ppm) $@
+
 $(RESULTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ DEF_FILE=$< $(OPENROAD) -exit flow/image.tcl > $(LOGS)/image_final.log 2>&1
 
@@ -167,7 +172,7 @@ eco: $(RESULTS_DIR)/5_eco.odb
 final: $(FINAL)
 gds: $(RESULTS_DIR)/6_final.gds
 handoff: $(HANDOFF)
-images: $(RESULTS_DIR)/4_place.png $(RESULTS_DIR)/6_final.png
+images: $(RESULTS_DIR)/4_place.png $(RESULTS_DIR)/6_final.png $(RESULTS_DIR)/5_congestion.png
 
 # CHECKS
 
