@@ -172,8 +172,10 @@ module interleave_cal_tb;
     set_test_pins_at(pin_time_ps + 20000, 1'b1, 1'b1);   // shift
     wait_edge_free(pin_time_ps + 4000);
     bench.capture_window = 1'b0;
-    set_test_pins_at(pin_time_ps + 4000, 1'b0, 1'b1);    // functional clocks
-    set_test_pins_at(pin_time_ps + 4000, 1'b0, 1'b0);
+    // Both pins fall together: with test_mode still high a falling scan_en would
+    // trigger another capture, and with scan_en still high the netlist's scan
+    // flops would take their scan inputs on the functional clocks.
+    set_test_pins_at(pin_time_ps + 4000, 1'b0, 1'b0);    // functional clocks
     wait_edge_free(pin_time_ps + 4000);
   endtask
 
