@@ -4,7 +4,7 @@
 It counts a code histogram per slice, builds the ensemble of the slices, takes each slice's error at every code from the
 difference of the cumulative histograms, fits offset and gain over a programmed window, and sends a 256-entry residual INL
 table per slice to the corrector over an in-band link. It is one flat ASAP7 block at 1.125 GHz (SS, 0.63 V, 100 C) with
-48,521 synthesized cells, 12 `fakeregfile_64x64` histogram memories and one `fakeram7_64x256` ensemble memory, three clocks
+48,386 synthesized cells, 12 `fakeregfile_64x64` histogram memories and one `fakeram7_64x256` ensemble memory, three clocks
 (`clk_smp`, `clk_fab`, `scan_clk`) and three modes (`func`, `shift`, `capture`).
 
 ![Routed layout](doc/layout.png)
@@ -12,30 +12,37 @@ table per slice to the corrector over an in-band link. It is one flat ASAP7 bloc
 The routed block, 197.0 x 123.1 um: the twelve histogram macros in slice order above the tap pins of the south edge, the
 ensemble macro at the north edge, and the link pins at the east end of the south edge.
 
-**Status: not signed off.** The whole sign-off passes apart from static IR drop; see "Open" below.
+**Status: signed off.** The whole sign-off command gives SIGNOFF PASS on the routed layout (28 checks passed, the rest
+not applicable), and the project's own checks pass on the same layout. Two items stay open under the project's own keys;
+see "Status" below.
 
 ## Targets and results
 
-Figures come from the layout of commit `ac7abc5` (three lanes), in the sign-off run recorded in
-`runs/04_first_full_pass.rst` and the project's own checks (`make own-checks`) on the same layout. SRAM timing rests on
-typical-only Liberty with a 10% derate, so every figure that involves a macro pin is an estimate.
+Figures come from the layout built by `make signoff` from a clean tree at commit `452c7cc` (the test pins' exit order of
+the bench changed after it, in `961a238`), from the sign-off run with that bench on that layout (SIGNOFF PASS, figures
+in `runs/signoff.csv`) and the project's own checks
+(`make own-checks`) on the same layout. SRAM timing and power rest on typical-only Liberty with a 10% derate, so every
+figure that involves a macro is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, every mode | >= 0 at 888.889 ps and 1000 ps | +21.1 ps (func, capture), +413 ps (shift) | sign-off `slack` |
-| Hold slack, SS and FF, every mode | >= 0 | +10.1 ps (FF), +30.1 ps (SS) | sign-off `slack` |
-| Skew per domain, macros counted | 80 ps | 31.7 ps `clk_smp`, 23.4 ps `clk_fab` | `make own-checks` |
-| Insertion per domain, controller included | 350 ps | 301.1 ps `clk_smp`, 209.7 ps `clk_fab` | `make own-checks` |
+| Setup slack, SS, 5% OCV, every mode | >= 0 at 888.889 ps and 1000 ps | +27.5 ps (func, capture), +423 ps (shift) | sign-off `slack` |
+| Hold slack, SS and FF, every mode | >= 0 | +10.5 ps (FF), +30.5 ps (SS) | sign-off `slack` |
+| Skew per domain, macros counted | 80 ps | 31.5 ps `clk_smp`, 7.1 ps `clk_fab` | `make own-checks` |
+| Insertion per domain, controller included | 350 ps | 308.1 ps `clk_smp`, 216.9 ps `clk_fab` | `make own-checks` |
+| Clock slew at registers, TT | 60 ps | 30.2 ps | sign-off `clocks` |
 | Outline | rectangle 1.6:1, long side south | 196.99 x 123.12 um, 1.600:1 | `make own-checks` |
-| Start utilization | 52% | 51.9% | `make own-checks` |
+| Start utilization | 52% | 51.9% (55.2% after routing) | `make own-checks`, sign-off `placement` |
 | Pins | data south on M5/M7, clocks, resets and test west on M4/M6 | as required, in the neighbours' order | `make own-checks`, `make check-floorplan` |
-| SLVT share | 35% | 6.3% | `make own-checks` |
-| Static IR drop | 3% per rail | 147.6% VDD, 145.3% VSS (macro nodes) | sign-off `ir`, open |
+| Routing | M1 to M7 for signals | M2 to M7, 0 router violations, no DRC marker outside the rules that stock blocks break | sign-off `routing`, `drc` |
+| SLVT share | 35% | 6.6% | `make own-checks` |
+| Static IR drop | 3% per rail | 2.25% (15.8 mV) at 121.3 mW | sign-off `ir`, `power` |
 | Sample to SRAM write | 6 cycles | 6 (RTL assertion in every bench run) | bench |
 | `cal_cycles` | 1,700 | 1,481 | bench `workload` |
-| Synthesized cells | about 50,000 | 48,521 | `runs/01_first_synthesis.rst` |
+| Synthesized cells | about 50,000 | 48,386 | sign-off `size` |
 | Scan chains | 16 (14 `clk_smp`, 2 `clk_fab`) | 16, 788/787 and 241/240 flops, all shift | `make own-checks` |
 | Controller pulses | one launch, one capture per trigger | as required, none in the other domain | `make own-checks` |
+| Mutants, coverage | 85% and 70%; 90% | 86.7% and 100%; lines 100%, branches 99.8% | sign-off `mutants`, `coverage` |
 
 ## Status
 
@@ -45,18 +52,19 @@ Closed:
 - RTL at full size with `INTERP_LANES` = 3, chosen from the first synthesis. **The RTL is frozen** as of commit
   `6040807`, whose change to the fit solver's lane index came from a synthesis warning and an equivalence check without an
   answer; every later RTL change needs a reason from a report, a review or a failing test.
-- Bench: 12 runs pass in the sign-off command, mutants 26 of 30 (control 20 of 20), coverage 99.8% of lines and branches.
+- Bench: 12 runs pass in the sign-off command on the RTL and on both netlists.
 - Constraints for the three modes, with a reason for each exception; the early sign-off passes on the placed layout.
-- Flow from synthesis to GDS and the hand-off views, with scan, clock trees, routing and an ECO stage.
-- Every sign-off check but `ir` passes on the routed layout, and the project's own checks pass.
+- Flow from synthesis to GDS and the hand-off views, with scan, clock trees, routing, the supply grid and an ECO stage.
 - The placed netlist is proved equal to the RTL (`make equiv-layout`, about 10 s).
+- The project's own checks pass on the routed layout.
 
-Open (each is listed in `signoff/pending`):
+Open (in `signoff/pending` under the project's own keys):
 
-- Static IR drop fails at the macros: the drop analysis puts each macro's current on a node that the grid does not feed.
-- Global routing ends with 2 tracks of overflow on M2 above slice 7's macro, though detailed routing is clean.
+- Global routing ends with 3 tracks of overflow on 3 edges (2 after the repair's incremental routing) beside the core's
+  supply straps near the macro row; detailed routing is clean.
 - The locked planned size is 100,000 cells where the requirements plan about 50,000; our own check holds the count to
   1.5 times 50,000.
+- Four mutants of the default draw survive (`runs/03_bench_under_signoff.rst`), and the bar is met with none to spare.
 
 ## Use
 
