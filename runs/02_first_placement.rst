@@ -25,3 +25,7 @@ The first run of the placed-design guard (``make guard``) failed on 2,178 unconn
 grid had connected every cell. Placement now runs ``global_connect`` at its end, and the guard passes. The same tree had
 given a buffer and its output net one name, which stopped sign-off's netlist reader in the crossings and structure checks;
 the nets now carry their own names.
+
+At three lanes, on the rebuilt layout of ``make signoff`` (``make timing`` on its placed database, ideal clocks), placed
+setup slack is +17.6 ps in func and capture and +661.6 ps in shift, with hold at -6.7 ps before the tree, so placement
+meets the clock before routing starts.
