@@ -55,3 +55,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cal_cycles"
 max = 1700
+
+[[goal]]
+figure = "die_area_um2"
+max = 24260
