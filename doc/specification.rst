@@ -300,13 +300,15 @@ The data flow runs north from the tap and back south to the outbound link.
   above them. The fit solver and formatter sit between the last interpolation lane and the outbound FIFO.
 - The clock controllers and reset synchronizers sit just inside the west edge beside the clock pins.
 
-The outline is a rectangle of 1.6:1 with the long side south, sized for 52% utilization at the start. The floorplan
-script derives it from the synthesized netlist: at three lanes the standard cells take 7,870.4 um2 once every flop is
-counted at its scan flop's size (838.9 um2 of that is the scan growth), and the macros 4,365.1 um2. At 52% that needs a
-core of 23,530 um2, which at 1.6:1 and on the row and track grid gives a core of 194.832 x 120.960 um and, with a
-1.08 um margin, a die of 196.992 x 123.120 um (exactly 1.6:1). The lane band below the macro row is sized from the area
-of the tap registers and histogram lanes (1,120.6 um2, 12.2 um high). Signals route on M1 to
-M7. Data pins are on M5 and M7 on the south edge, and clock, reset and test pins on M4 and M6 on the west edge.
+The outline is a rectangle of 1.6:1 with the long side south, sized for 52% utilization at the start. It was derived
+once from the synthesized netlist at the RTL freeze and is fixed since then, so the floorplan takes the die and core as
+given and an RTL fix or a change of synthesis settings moves only the utilization. The derivation: at three lanes the
+standard cells take 7,870.4 um2 once every flop is counted at its scan flop's size (838.9 um2 of that is the scan
+growth), and the macros 4,365.1 um2. At 52% that needs a core of 23,530 um2, which at 1.6:1 and on the row and track
+grid gives a core of 194.832 x 120.960 um and, with a 1.08 um margin, a die of 196.992 x 123.120 um (exactly 1.6:1). The
+lane band below the macro row is sized from the area of the tap registers and histogram lanes (1,120.6 um2, 12.2 um
+high). Signals route on M1 to M7. Data pins are on M5 and M7 on the south edge, and clock, reset and test pins on M4 and
+M6 on the west edge.
 
 Clock tree, power and scan
 --------------------------

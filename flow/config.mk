@@ -18,9 +18,9 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export NUM_CORES = 4
 
 # FLOORPLAN
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 1.08
+# The outline was derived at the RTL freeze for 52% starting utilization and is now fixed.
+export DIE_AREA = 0 0 196.992 123.120
+export CORE_AREA = 1.08 1.08 195.912 122.040
 export PLACE_SITE = asap7sc7p5t
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2

@@ -33,29 +33,17 @@ puts [format "cell area %.1f um2 with %.1f um2 of scan growth, macros %.1f um2" 
 
 # OUTLINE
 
-# The die is 1.6 times as wide as it is high, with the long side south. The
-# core inside it is sized for the starting utilization.
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set ratio [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
-set margin $::env(CORE_MARGIN)
-set extra [expr {($ratio - 1.0) * 2.0 * $margin}]
-set core_height [expr {(-$extra + sqrt($extra * $extra + 4.0 * $ratio * $core_area)) / (2.0 * $ratio)}]
-set rows [expr {round($core_height / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set sites [expr {round(($ratio * $die_height - 2.0 * $margin) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+# The die and core are the figures derived at the RTL freeze; the cell
+# area above only reports the starting utilization they give.
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(MAKE_TRACKS)
-puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
-
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, start utilization %.1f%%" \
+  [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $core_width $core_height $start_utilization]
 
 # HISTOGRAM MACROS
 

@@ -10,9 +10,11 @@ ENSEMBLE_MASTER = "fakeram7_64x256"
 SLICES = 12
 PIN_CHANNEL_UM = (7.0, 9.0)
 CENTRE_TOLERANCE_UM = 1.0
+START_UTILIZATION = 52.0
 UTILIZATION_BAND = (-2.0, 6.0)
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
+DIE_UM = (0.0, 0.0, 196.992, 123.120)
+CORE_UM = (1.08, 1.08, 195.912, 122.040)
+OUTLINE_TOLERANCE_UM = 0.001
 SOUTH_LAYERS = {"M5", "M7"}
 WEST_LAYERS = {"M4", "M6"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -178,24 +180,28 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_outline(report, design, masters, settings):
+def check_outline(report, design, masters):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    ratio = width / height
-    report.check("outline", abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE and width > height,
-                 f"die {width:.2f} x {height:.2f} um, {ratio:.3f}:1 with the long side south")
+    fixed = all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(die, DIE_UM))
+    report.check("outline", fixed,
+                 f"die {width:.3f} x {height:.3f} um, fixed at {DIE_UM[2]:.3f} x {DIE_UM[3]:.3f} um")
 
     left, bottom, right, top = core_box(design)
+    core_fixed = all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip((left, bottom, right, top), CORE_UM))
+    report.check("core", core_fixed,
+                 f"rows from ({left:.3f}, {bottom:.3f}) to ({right:.3f}, {top:.3f}) um, fixed at "
+                 f"({CORE_UM[0]:.3f}, {CORE_UM[1]:.3f}) to ({CORE_UM[2]:.3f}, {CORE_UM[3]:.3f}) um")
+
     core_area = (right - left) * (top - bottom)
     used = 0.0
     for component in design["components"].values():
         width_um, height_um = masters[component.master]["size"]
         used += width_um * height_um
     utilization = 100.0 * used / core_area
-    start = float(settings.get("CORE_UTILIZATION", "0"))
-    low, high = start + UTILIZATION_BAND[0], start + UTILIZATION_BAND[1]
-    report.check("utilization", start == 52.0 and low <= utilization <= high,
-                 f"{utilization:.1f} % of the core, from a start of {start:g} %, allowed {low:g} to {high:g} %")
+    low, high = START_UTILIZATION + UTILIZATION_BAND[0], START_UTILIZATION + UTILIZATION_BAND[1]
+    report.check("utilization", low <= utilization <= high,
+                 f"{utilization:.1f} % of the core, from a start of {START_UTILIZATION:g} %, allowed {low:g} to {high:g} %")
     return (left, bottom, right, top)
 
 
@@ -448,7 +454,7 @@ def main():
         return 1
 
     report = Report()
-    core = check_outline(report, design, masters, settings)
+    core = check_outline(report, design, masters)
     hist = check_macros(report, design, masters, settings, core)
     check_keepouts(report, design, masters, settings, hist)
     check_pins(report, design, hist, masters)
