@@ -62,8 +62,6 @@ Open (in `signoff/pending` under the project's own keys):
 
 - Global routing ends with 3 tracks of overflow on 3 edges (2 after the repair's incremental routing) beside the core's
   supply straps near the macro row; detailed routing is clean.
-- The locked planned size is 100,000 cells where the requirements plan about 50,000; our own check holds the count to
-  1.5 times 50,000.
 - Four mutants of the default draw survive (`runs/03_bench_under_signoff.rst`), and the bar is met with none to spare.
 
 ## Use
