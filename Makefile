@@ -34,7 +34,7 @@ endef
 PLATFORM_VARS = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS NUM_CORES
 FLOOR_VARS = $(PLATFORM_VARS) DIE_AREA CORE_AREA PLACE_SITE MACRO_PLACE_HALO \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V TAP_CELL_NAME PLACE_DENSITY MAKE_TRACKS
-PLACE_VARS = $(PLATFORM_VARS) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_VARS = $(PLATFORM_VARS) PLACE_DENSITY PLACE_ROUTE_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST_FILES) flow/lib.tcl flow/floorplan.tcl,$(FLOOR_VARS)))
 $(eval $(call stamp,scan,$(RESULTS_DIR)/1_floorplan.odb flow/lib.tcl flow/scan.tcl,$(PLATFORM_VARS)))
@@ -131,7 +131,7 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(KLAYOUT_TECH)
 HANDOFF_DIR = $(RESULTS_DIR)/handoff
 VIEW_SDC_DIR = $(HANDOFF_DIR)/undriven
 HANDOFF = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME).,lef v slow.lib fast.lib slow.spef fast.spef) \
-  $(foreach m,$(MODES),$(HANDOFF_DIR)/$(m).sdc)
+  $(foreach m,$(MODES),$(HANDOFF_DIR)/$(m).sdc) $(RESULTS_DIR)/pin_table.csv
 
 $(VIEW_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)

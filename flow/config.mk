@@ -31,6 +31,8 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Share of routing capacity that placement's route estimate aims at.
+export PLACE_ROUTE_TARGET = 0.9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -11,7 +11,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 
 # PLACEMENT WITH SCAN
 
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+# Placement's route estimate aims at 90% of capacity, to leave the rest for
+# the clock tree and the hold buffers, which come after it.
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) \
+  -routability_target_rc_metric $::env(PLACE_ROUTE_TARGET)
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -12,12 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 along the rows, and M5 and M6 straps every 5.4 um,
 # joined upward by M7 straps every 10.8 um.
+# The M5 offset keeps the rail vias 6.5 um from the ensemble macro's west
+# face, whose 64 read pins take every M4 track, and 2.5 um from each
+# histogram pin face. Vias 3 um from that face blocked the pins' M4 exits.
 # M8 and M9 carry no signals, so they take wide straps that spread the bump
 # current over the die; the block's pins are the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0

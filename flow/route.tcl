@@ -5,6 +5,12 @@ read_constraints_after_tree
 
 # GLOBAL ROUTE
 
+# The router writes a congestion report only where edges overflow, so an
+# old report is removed first and an empty one stands for none.
+set congestion_reports [list $::env(RESULTS_DIR)/5_global_route_congestion.rpt \
+  $::env(RESULTS_DIR)/5_global_route_congestion_repaired.rpt]
+file delete -force {*}$congestion_reports
+
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 global_route -congestion_report_file $::env(RESULTS_DIR)/5_global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -20,6 +26,11 @@ global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_glob
 estimate_parasitics -global_routing
 report_corners global_route_repaired
 write_db $::env(RESULTS_DIR)/5_global_route.odb
+foreach report $congestion_reports {
+  if {![file exists $report]} {
+    close [open $report w]
+  }
+}
 
 # ANTENNAS
 
