@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was read twice by engineers who had no part in it, with only the requirements and the plan in hand. Each finding
-below comes with the case that breaks the plan. The bench runs named here are the ``+test=`` runs of the top-level bench.
-Where a run or check is not in place yet, the row says so.
+The plan was reviewed twice against the requirements before the RTL was written, each time with only the requirements and the
+plan in hand. Each finding below comes with the case that breaks the plan. The bench runs named here are the ``+test=`` runs
+of the top-level bench. Where a run or check is not in place yet, the row says so.
 
 First review
 ------------

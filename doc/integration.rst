@@ -16,6 +16,37 @@ Placement and pins
 - Clock, reset and test pins are on the west edge on M4 and M6, with ``clk_smp`` and ``clk_fab`` low on that edge.
 - Signals use M1 to M7 inside the block. The block's own supply straps take M8 and M9 as well, and its supply pins are
   the M9 straps.
+- The centre, layer, width, clock and budget of every pin are in the `Pin table`_ at the end of these notes.
+
+Converter side
+--------------
+
+The converter owns the tap: 12 slices of 8 bits (``tap_data``) and ``tap_valid``, 97 pins on the west three quarters of the
+south edge, where the converter abuts the block.
+
+- The pins run west to east from slice 0 to slice 11, and within a slice from bit 0 to bit 7, so slice s, bit b is
+  ``tap_data[8s+b]``. ``tap_valid`` is the last pin of the tap, just west of the inbound link.
+- The eight pins of a slice lie about 1 um apart, even bits on M5 and odd bits on M7, and each slice is centred under its
+  histogram lane. The gaps between slices follow the macro row, so they are not all equal. The `Pin table`_ gives every
+  centre.
+- Every tap pin feeds a pin register on clk_smp beside it. Data must arrive within 355 ps of the clock edge at those
+  registers, as given under `Constraints at the boundary`_.
+- ``clk_smp`` does not enter on the south edge. Its pin is on the west edge on M4, a few um above the south-west corner, so
+  the converter's clock must turn that corner to reach it.
+
+Corrector and fabric side
+-------------------------
+
+The corrector and the fabric link reach the east quarter of the south edge, which holds both links, inbound first.
+
+- Inbound link: ``in_data[0]`` to ``in_data[63]``, then ``in_valid`` and ``in_ready``.
+- Outbound link: ``out_data[0]`` to ``out_data[63]``, then ``out_valid`` and ``out_ready``, which is the most easterly pin.
+- Pins alternate between M5 and M7 as on the tap. The `Pin table`_ gives every centre.
+- Both links run on ``clk_fab``, whose pin is on the west edge on M6, just above ``clk_smp``. The fabric's clock therefore
+  reaches the block from the west while its data meet the south edge.
+- ``in_ready``, ``out_valid`` and ``out_data`` come straight from flops. ``out_ready`` is not registered inside. It loads the
+  output register and reads the FIFO in the same cycle, which leaves it about 520 ps inside the block, so the corrector should
+  drive it from a flop close to the pin.
 
 Clocks
 ------
@@ -28,28 +59,48 @@ Clocks
 - Insertion delay is at most 350 ps from each clock pin, controller included. The chip's tree should balance to the figure
   in the block's timing views.
 
-Port timing
------------
+Constraints at the boundary
+---------------------------
 
-================ ========== =====================================
-Ports            Clock      Budget outside the block
-================ ========== =====================================
-tap_*            clk_smp    input arrives 355 ps after the clock
-in_*             clk_fab    450 ps in and out
-out_*            clk_fab    450 ps in and out
-================ ========== =====================================
+The chip's own constraints must hold the budgets below at the block's pins. They are the budgets of the block's sign-off,
+apart from ``scan_en``, which the sign-off modes hold constant. Each budget counts from the mean arrival of its clock at the
+block's port registers, and the hand-off constraints tie it to the clock pin of one register at that mean. Every minimum is
+0 ps, inputs are driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF.
 
-Budgets count from the mean clock arrival at the block's port registers. ``out_ready`` drives the output register's load
-enable and the FIFO read inside the block without a register, which leaves it about 520 ps inside, so the corrector should
-drive it from a flop close to the pin.
+============================== ========== ====================================================================
+Ports                          Clock      What the chip must hold
+============================== ========== ====================================================================
+tap_data, tap_valid            clk_smp    input arrives at most 355 ps after the clock
+in_data, in_valid, out_ready   clk_fab    input arrives at most 450 ps after the clock
+in_ready, out_data, out_valid  clk_fab    output taken at most 450 ps before the next clock
+scan_in                        scan_clk   input arrives at most 2000 ps after the clock, in shift
+scan_out                       scan_clk   output taken at most 2000 ps before the next clock, in shift
+scan_en                        scan_clk   as scan_in, in shift, and dropped only while scan_clk is low
+test_mode, test_domain         static     set before the mode or pattern and held through it
+rst_smp_n, rst_fab_n           async      asynchronous, low for at least 16 ns with both clocks running
+============================== ========== ====================================================================
+
+- In shift the tester drives and samples every pin on ``scan_clk``. The tap and the links then keep their budgets against
+  ``scan_clk``.
+- The scan pins' 2000 ps is the block's own figure, a fifth of the scan period, because the specification gives the tester's
+  timing none.
+- ``test_mode`` and ``test_domain`` are static pins. ``test_domain`` reaches only the controllers' trigger logic. The chip
+  should set both by case analysis in each mode, or bound them as the block does, and never time them as data.
+- The block's constraints hold ``scan_en`` by case analysis in every mode (1 in shift, 0 otherwise), so none of the hand-off
+  constraints times its edges. The chip must time it in shift against ``scan_clk``, as the layout's own constraints do with
+  2000 ps, and drop it only while ``scan_clk`` is low. Each controller synchronizes the falling edge into its own clock.
+- Both reset pins are asynchronous. Inside, each enters only the first stages of the reset synchronizers, on a path bounded
+  at 444 ps with no hold check, so the chip should constrain them as asynchronous inputs and hold each low for the minimum
+  length. In shift and capture the tester holds both high.
 
 Resets
 ------
 
 Either reset pin resets the whole block, so the chip may tie them to its two domain resets as it likes. Both clocks must run
-while a reset is low, because the block has no asynchronous clear. Hold a pin low for at least 16 ns. The links close on a
-clk_fab edge within four clk_fab cycles of the pin falling and reopen after both domains are out of reset. The first
-outbound word after a reset is a RESET status word.
+while a reset is low, because the block has no asynchronous clear. The minimum length is in the table above and is derived in
+"Specification of the interleave calibrator", section Minimum reset length. The links close on a clk_fab edge within four
+clk_fab cycles of the pin falling and reopen after both domains are out of reset. The first outbound word after a reset is a
+RESET status word.
 
 Test
 ----
@@ -59,17 +110,170 @@ Test
   hand-off.
 - The reset synchronizers are bypassed in test mode.
 
+Timing exceptions
+-----------------
+
+Every exception of the hand-off constraints is in the table below, with the reason that the constraints give for it.
+``make exception-table`` reads the constraints that ``make handoff`` writes for each mode and fails if they hold an exception
+that the table lacks, or the table a row that they lack. Object names are written as the hand-off files give them, with an
+index that varies shown as ``*``. Every bound on a path between the clocks is half the clk_smp period.
+
+.. list-table:: Timing exceptions of the hand-off constraints
+   :header-rows: 1
+   :widths: 10 22 30 8 30
+
+   * - Modes
+     - Command
+     - Objects
+     - Bound
+     - Reason
+   * - func, capture
+     - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - from ``u_fifo_in.wr_gray[*]`` to ``u_fifo_in.u_sync_wr_gray.stage[0][*]``
+     - 444 ps
+     - Inbound write pointer into its clk_smp synchronizer. The Gray bits reach the first stage within half a period of each
+       other, so a sample sees at most one bit change. The path is asynchronous, so hold is false.
+   * - func, capture
+     - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - from ``u_fifo_in.rd_gray[*]`` to ``u_fifo_in.u_sync_rd_gray.stage[0][*]``
+     - 444 ps
+     - Inbound read pointer into its clk_fab synchronizer, bounded as the write pointer.
+   * - func, capture
+     - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - from ``u_fifo_in.words[*][*]`` to clock ``clk_smp``
+     - 444 ps
+     - Inbound words, which clk_smp reads only after the synchronized write pointer has passed them. A word settles well before
+       the pointer that announces it leaves the second stage.
+   * - func, capture
+     - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - from ``u_fifo_out.wr_gray[*]`` to ``u_fifo_out.u_sync_wr_gray.stage[0][*]``
+     - 444 ps
+     - Outbound write pointer into its clk_fab synchronizer, bounded as the inbound pointers.
+   * - func, capture
+     - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - from ``u_fifo_out.rd_gray[*]`` to ``u_fifo_out.u_sync_rd_gray.stage[0][*]``
+     - 444 ps
+     - Outbound read pointer into its clk_smp synchronizer, bounded as the inbound pointers.
+   * - func, capture
+     - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - from ``u_fifo_out.words[*][*]`` to clock ``clk_fab``
+     - 444 ps
+     - Outbound words, which clk_fab reads only after the synchronized write pointer has passed them.
+   * - func, capture
+     - ``set_max_delay``, ``set_false_path -hold``
+     - from ``rst_fab_n``, ``rst_smp_n`` to ``u_rst_fab.u_sync_pins.stage[0][*]``, ``u_rst_smp.u_sync_pins.stage[0][*]``
+     - 444 ps
+     - Both reset pins are asynchronous and enter only the first synchronizer stages. The bound keeps the edge counts of the
+       reset specification, since a falling pin is sampled at the next edge.
+   * - func, capture
+     - ``set_max_delay``, ``set_false_path -hold``
+     - from ``scan_in[*]``, ``test_domain``
+     - 888 ps
+     - With ``scan_en`` low, ``scan_in`` reaches only the unselected scan input of each chain's first flop. ``test_domain`` is
+       set before shift and held, and reaches only the controllers' trigger logic. Both are bounded to one clk_smp period
+       with no hold check.
+   * - func, capture
+     - ``set_max_delay``, ``set_false_path -hold``
+     - to ``scan_out[*]``
+     - 888 ps
+     - Nothing samples ``scan_out`` outside shift, so it is bounded to one clk_smp period with no hold check.
+   * - shift
+     - ``set_max_delay``, ``set_false_path -hold``
+     - from ``test_domain``
+     - 888 ps
+     - ``test_domain`` is static through the pattern and is bounded as in the other modes.
+   * - func
+     - ``set_case_analysis``
+     - ``test_mode``
+     - constant 0
+     - Functional mode.
+   * - shift, capture
+     - ``set_case_analysis``
+     - ``test_mode``
+     - constant 1
+     - Both test modes hold test mode high.
+   * - func, capture
+     - ``set_case_analysis``
+     - ``scan_en``
+     - constant 0
+     - The scan enable is low outside shift.
+   * - shift
+     - ``set_case_analysis``
+     - ``scan_en``
+     - constant 1
+     - Shift holds the scan enable high.
+   * - shift, capture
+     - ``set_case_analysis``
+     - ``rst_fab_n``
+     - constant 1
+     - The tester holds both reset pins high through shift and capture, so the test-mode reset bypass stays idle.
+   * - shift, capture
+     - ``set_case_analysis``
+     - ``rst_smp_n``
+     - constant 1
+     - As for ``rst_fab_n``.
+
+A capture pulses one domain only, so no pattern launches and captures a path between clk_smp and clk_fab. Those paths are the
+link FIFOs' alone, and capture keeps their functional bounds, because sign-off wants a bound on every path between clocks.
+
+The layout's own constraints, which serve placement, clock tree and routing with every mode at once, hold three more
+exceptions that are not handed off: scan_clk is physically exclusive with both fast clocks behind the controllers'
+multiplexers, ``scan_en`` is bounded at 444 ps into the controllers' synchronizers with no hold check, and ``test_mode`` is a
+false path.
+
 Power
 -----
 
-The block has one supply, VDD, and ground, VSS. Its pins are the M9 straps, 3.2 um wide every 10.8 um. The drop budget of
-3% holds when the chip grid feeds those straps from bumps 40 um apart for each rail, VDD and VSS alternating, with a row of
-bumps over the macro row near the south edge; at 50 um the drop rose to 3.1 to 3.8%. Almost all of the block's current
-(97 of 121 mW in the workload) is drawn by the histogram macros, whose figures are the kit Liberty's plus 2.0 mW each, and
-5.0 mW for the ensemble macro. A chip that adds its own drop must share the limit between the levels, because the two add.
+The block has one supply, VDD, and ground, VSS. Its pins are the M9 straps, 3.2 um wide every 10.8 um. The block's figures
+hold only when the chip grid feeds those straps as sign-off did: from bumps 40 um apart for each rail, VDD and VSS
+alternating, with a row of bumps over the macro row near the south edge. With that feed the sign-off run gave a static drop
+of 2.25% (15.8 mV) at 121.3 mW, within the 3% limit. At 50 um the drop rose to 3.1 to 3.8%.
+
+The feed matters this much because almost all of the block's current (97 of 121 mW in the workload) is drawn in the macro row.
+Sign-off counts each histogram macro at its Liberty power plus the specification's 2.0 mW, and the ensemble macro at its own
+plus 5.0 mW. A chip that adds its own drop must share the limit between the levels, because the two add.
 
 Views
 -----
 
-``make handoff`` builds the GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode. The SRAM timing comes
-from typical-only Liberty, so every figure that rests on it is an estimate with a 10% derate.
+``make gds handoff`` writes the views, the GDS into ``build/flow`` and the rest into ``build/flow/handoff``. The Liberty and
+SPEF of each corner come from a session of their own with only that corner loaded, so every arc carries that corner's delays
+alone. The SRAM macros have only a typical Liberty view, so every figure that rests on them, the block's own Liberty
+included, is an estimate with a 10% derate.
+
+- GDS (``build/flow/6_final.gds``): the final DEF merged with the kit's cell layouts. The macros have no layout in the kit and
+  stream as empty cells. Sign-off checks it: ``drc`` (the GDS is the database's, and the kit's deck finds nothing) and
+  ``lvs`` (every pin and port on the net that the database gives it).
+- LEF (``interleave_cal.lef``): the abstract written by the final stage, with every layer obstructed over the die and the
+  signal pins and M9 supply straps as its pins. ``make lef-pins`` checks that its size and pins (names, direction, use,
+  layers and rectangles) equal the final DEF's. Sign-off does not read it.
+- Liberty, slow and fast (``interleave_cal.slow.lib``, ``interleave_cal.fast.lib``): timing models written by the views stage
+  from the final database, each with its corner's extracted parasitics and the functional constraints without their driving
+  cell. Nothing checks them.
+- Netlist (``interleave_cal.v``): written by the final stage without taps, fill and decaps, and copied unchanged. The scan
+  shift simulation through every chain and the clock controller simulation run on it. Sign-off writes and checks its own
+  netlist from the database, and the equivalence proof in CI takes the placed netlist.
+- SPEF, slow and fast (``interleave_cal.slow.spef``, ``interleave_cal.fast.spef``): extracted in the views stage, one
+  corner a session. The target check reads them to measure clock skew and insertion. Sign-off extracts its own, so
+  nothing checks these files themselves.
+- SDC of each mode (``func.sdc``, ``shift.sdc``, ``capture.sdc``): each mode's constraints written flat from the final
+  database at the slow corner, with the port budgets tied to this layout's mean clock arrival. ``make exception-table``
+  compares their exceptions with the table above. Sign-off times the source constraints of each mode, not these files, so
+  their port delays and clocks are checked by nothing.
+- Pin table (``build/flow/pin_table.csv``): written from the final DEF. Sign-off's ``rebuilt`` check compares it with the
+  committed copy shown below.
+
+Nothing checks the Liberty views, or the port delays and clocks of the hand-off SDC. The SPEF files are read by the target
+check but compared with nothing.
+
+Pin table
+---------
+
+``make doc-pins`` writes this table from the final DEF. Each port's clock comes from the port table of "Interface of the
+interleave calibrator", section Ports, and its budget from the port budgets of the sign-off configuration, in functional mode
+for the fast clocks and in shift for scan_clk. Width is the pin's extent along its edge, and x and y are its centre. Supply
+pins are left out (see `Power`_).
+
+.. csv-table:: Pins of the final layout
+   :file: pin_table.csv
+   :header-rows: 2

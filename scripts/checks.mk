@@ -18,9 +18,11 @@ UNKNOWN_CHECK = python3 scripts/unknown_outputs.py $(SIM_ARGUMENTS) --bench test
 TARGET_CHECK = python3 scripts/check_targets.py --synth $(SYNTH_NETLIST_FILES)
 TARGET_REPORTS = $(foreach m,$(MODES),$(OWN_CHECKS_DIR)/targets/$(m).rpt)
 
-.PHONY: own-checks own-checks-bad scan-shift unknown-outputs clock-pulses check-targets
+.PHONY: own-checks own-checks-bad scan-shift unknown-outputs clock-pulses check-targets \
+  pin-table pin-table-bad doc-pins exception-table exception-table-bad lef-pins lef-pins-bad
 
-own-checks: scan-shift unknown-outputs clock-pulses check-targets own-checks-bad
+own-checks: scan-shift unknown-outputs clock-pulses check-targets own-checks-bad \
+  pin-table pin-table-bad exception-table exception-table-bad lef-pins lef-pins-bad
 
 scan-shift: $(OWN_NETLIST) $(OWN_CHAINS)
 	@mkdir -p $(OWN_CHECKS_DIR)
@@ -80,3 +82,50 @@ own-checks-bad: $(OWN_NETLIST) $(OWN_CHAINS) $(SYNTH_NETLIST_FILES)
 	  --work $(OWN_CHECKS_DIR)/bad/clocks $(OWN_NETLIST),capture [0-9])
 	$(call expect_fail,targets_bad,$(TARGET_CHECK) --start tests/cases/targets_bad.rpt --report tests/cases/targets_bad.rpt \
 	  --sdc tests/cases/targets_bad.sdc,$(TARGET_BAD_ITEMS))
+
+# HAND-OFF TABLES
+# The pin table comes from the final DEF, the port table of the interface
+# note and the port budgets of the sign-off configuration. The hand-off
+# builds it, because the sign-off command compares it with the committed one.
+PIN_TABLE_FILE ?= $(RESULTS_DIR)/pin_table.csv
+PIN_TABLE = python3 scripts/pin_table.py
+PIN_TABLE_INPUTS = scripts/pin_table.py doc/interface.rst signoff/$(DESIGN_NAME).toml signoff/$(DESIGN_NAME).limits.toml
+EXCEPTION_CHECK = python3 scripts/exception_table.py --doc doc/integration.rst
+HANDOFF_SDC = $(foreach m,$(MODES),$(HANDOFF_DIR)/$(m).sdc)
+LEF_CHECK = python3 scripts/lef_pins.py
+first_line_faults = $(shell sed -n '1s/^# expect FAIL: //p' $(1))
+PIN_TABLE_BAD_FAULTS = $(call first_line_faults,tests/cases/pin_table_bad.def)
+EXCEPTIONS_BAD_FAULTS = $(call first_line_faults,tests/cases/exceptions_bad.sed)
+LEF_PINS_BAD_FAULTS = $(call first_line_faults,tests/cases/lef_pins_bad.lef)
+
+$(PIN_TABLE_FILE): $(RESULTS_DIR)/6_final.def $(PIN_TABLE_INPUTS)
+	@mkdir -p $(@D)
+	$(PIN_TABLE) $< --output $@
+
+pin-table: $(PIN_TABLE_FILE)
+
+doc-pins: $(RESULTS_DIR)/6_final.def $(PIN_TABLE_INPUTS)
+	$(PIN_TABLE) $< --output doc/pin_table.csv
+
+pin-table-bad:
+	$(call expect_fail,pin_table_bad,$(PIN_TABLE) tests/cases/pin_table_bad.def \
+	  --output $(OWN_CHECKS_DIR)/bad/pin_table.csv,$(PIN_TABLE_BAD_FAULTS))
+
+# Every exception of the written constraints of each mode must be a row of
+# the integration notes' table, and every row an exception.
+exception-table: $(HANDOFF_SDC) doc/integration.rst scripts/exception_table.py
+	$(EXCEPTION_CHECK) $(HANDOFF_SDC)
+
+exception-table-bad: $(HANDOFF_SDC) doc/integration.rst scripts/exception_table.py
+	@mkdir -p $(OWN_CHECKS_DIR)/bad/exceptions
+	sed -f tests/cases/exceptions_bad.sed $(HANDOFF_DIR)/func.sdc > $(OWN_CHECKS_DIR)/bad/exceptions/func.sdc
+	$(call expect_fail,exceptions_bad,$(EXCEPTION_CHECK) $(OWN_CHECKS_DIR)/bad/exceptions/func.sdc \
+	  $(filter-out %/func.sdc,$(HANDOFF_SDC)),$(EXCEPTIONS_BAD_FAULTS))
+
+# The abstract's pins against the layout's: names, direction, use, layers
+# and rectangles, supply straps included.
+lef-pins: $(RESULTS_DIR)/6_final.def $(HANDOFF_DIR)/$(DESIGN_NAME).lef scripts/lef_pins.py
+	$(LEF_CHECK) $(RESULTS_DIR)/6_final.def $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+
+lef-pins-bad:
+	$(call expect_fail,lef_pins_bad,$(LEF_CHECK) tests/cases/lef_pins_bad.def tests/cases/lef_pins_bad.lef,$(LEF_PINS_BAD_FAULTS))

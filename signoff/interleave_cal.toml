@@ -92,6 +92,12 @@ module = "fit_solver"
 text = ["default: begin"]
 reason = "the state register holds only its five named codes from reset, and no input leads to the three unused codes"
 
+# HAND-OFF
+# The pin table is written from the final DEF by the hand-off.
+[[rebuilt]]
+committed = "doc/pin_table.csv"
+built = "build/flow/pin_table.csv"
+
 # POWER
 # The chip's bumps sit 40 um apart for each rail, VDD and VSS alternating, in rows over the
 # histogram macros and 40 um above them. Each bump is a 16 um pad that meets the M9 straps
