@@ -249,7 +249,8 @@ included, is an estimate with a 10% derate.
   layers and rectangles) equal the final DEF's. Sign-off does not read it.
 - Liberty, slow and fast (``interleave_cal.slow.lib``, ``interleave_cal.fast.lib``): timing models written by the views stage
   from the final database, each with its corner's extracted parasitics and the functional constraints without their driving
-  cell. Nothing checks them.
+  cell. ``make view-corners`` checks that every output's clock-to-output in the fast view is under 0.8 of the slow view's,
+  which a view written with both corners loaded fails. Nothing compares the arcs with the slack of the sign-off run.
 - Netlist (``interleave_cal.v``): written by the final stage without taps, fill and decaps, and copied unchanged. The scan
   shift simulation through every chain and the clock controller simulation run on it. Sign-off writes and checks its own
   netlist from the database, and the equivalence proof in CI takes the placed netlist.
@@ -263,7 +264,7 @@ included, is an estimate with a 10% derate.
 - Pin table (``build/flow/pin_table.csv``): written from the final DEF. Sign-off's ``rebuilt`` check compares it with the
   committed copy shown below.
 
-Nothing checks the Liberty views, or the port delays and clocks of the hand-off SDC. The SPEF files are read by the target
+Nothing checks the Liberty arcs against the sign-off run, or the port delays and clocks of the hand-off SDC. The SPEF files are read by the target
 check but compared with nothing.
 
 Pin table

@@ -19,10 +19,11 @@ TARGET_CHECK = python3 scripts/check_targets.py --synth $(SYNTH_NETLIST_FILES)
 TARGET_REPORTS = $(foreach m,$(MODES),$(OWN_CHECKS_DIR)/targets/$(m).rpt)
 
 .PHONY: own-checks own-checks-bad scan-shift unknown-outputs clock-pulses check-targets \
-  pin-table pin-table-bad doc-pins exception-table exception-table-bad lef-pins lef-pins-bad
+  pin-table pin-table-bad doc-pins exception-table exception-table-bad lef-pins lef-pins-bad \
+  view-corners view-corners-bad
 
 own-checks: scan-shift unknown-outputs clock-pulses check-targets own-checks-bad \
-  pin-table pin-table-bad exception-table exception-table-bad lef-pins lef-pins-bad
+  pin-table pin-table-bad exception-table exception-table-bad lef-pins lef-pins-bad view-corners view-corners-bad
 
 scan-shift: $(OWN_NETLIST) $(OWN_CHAINS)
 	@mkdir -p $(OWN_CHECKS_DIR)
@@ -129,3 +130,16 @@ lef-pins: $(RESULTS_DIR)/6_final.def $(HANDOFF_DIR)/$(DESIGN_NAME).lef scripts/l
 
 lef-pins-bad:
 	$(call expect_fail,lef_pins_bad,$(LEF_CHECK) tests/cases/lef_pins_bad.def tests/cases/lef_pins_bad.lef,$(LEF_PINS_BAD_FAULTS))
+
+# Each corner's timing view must carry its own delays: a session with both
+# corners loaded gives the fast view the slow clock-to-output. The bad case
+# offers the slow view as the fast one.
+VIEW_CHECK = python3 scripts/view_corners.py
+VIEW_LIBS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME).,slow.lib fast.lib)
+
+view-corners: $(VIEW_LIBS) scripts/view_corners.py
+	$(VIEW_CHECK) $(VIEW_LIBS)
+
+view-corners-bad: $(VIEW_LIBS) scripts/view_corners.py
+	$(call expect_fail,view_corners_bad,$(VIEW_CHECK) $(HANDOFF_DIR)/$(DESIGN_NAME).slow.lib \
+	  $(HANDOFF_DIR)/$(DESIGN_NAME).slow.lib,corner:)
