@@ -80,6 +80,34 @@ requested status can wait for the outbound link at a time, so a read or status c
 commands behind it, and the inbound link then stops through ``in_ready``. An abort that is queued behind such a command waits
 with it.
 
+Flow control
+~~~~~~~~~~~~
+
+Behind its pin registers the inbound link has a FIFO of eight words, and the decoder holds one more command while it waits to
+execute it. ``in_ready`` is high while the FIFO has more than two free words as the clk_fab side sees them, which leaves room
+for the beats already on their way when it falls. The clk_fab side sees a read of the FIFO through its Gray-coded read
+pointer, a two-stage synchronizer and the ``in_ready`` register. When a read leaves three words free, ``in_ready`` therefore
+rises at the third clk_fab edge after the clk_smp edge of that read, or at the fourth when the first synchronizer stage
+samples the pointer as it changes.
+
+The outbound side holds 17 words, 16 in its FIFO and one in the output register. With ``out_ready`` low, read commands back
+up in this order: 17 replies fill the outbound side, one more waits in the reply slot, one read is decoded and waits for the
+slot, and the inbound FIFO fills until ``in_ready`` falls. When beats are offered at most one every third clk_fab cycle,
+``in_ready`` has seen every earlier beat before the next one is offered, the FIFO stops at six words, and the block takes
+exactly 25 read commands. Back-to-back beats can fill all eight words.
+
+From that state every word that the corrector takes lets exactly one command through. The outbound FIFO's read pointer
+reaches the clk_smp side through its own two-stage synchronizer, and at the next clk_smp edge the waiting reply is issued and
+the decoder reads the next command from the inbound FIFO. That read is the third clk_smp edge after the clk_fab edge that took
+the word, or the fourth when a synchronizer stage is late, and it leaves three words free. Counted from the clk_fab edge that
+took the word, ``in_ready`` rises:
+
+- no earlier than the third clk_fab edge after the third clk_smp edge, and
+- no later than the fourth clk_fab edge after the fourth clk_smp edge.
+
+In a zero-delay simulation each synchronizer stage takes the new value at the first edge after it changes, so ``in_ready``
+rises at the earlier bound unless two of the edges concerned coincide.
+
 Registers
 ---------
 

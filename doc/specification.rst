@@ -219,9 +219,12 @@ Packets and sequencer
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each inbound word is one command (write, read, run, abort, status). A run clears the histograms in 64 cycles, accumulates
-the programmed number of valid tap cycles, then calibrates. Register writes and new runs are taken only in idle. Commands
-that meet a busy sequencer, unknown opcodes and writes to read-only addresses are dropped and counted. The outcome of every
-command in every state is in the interface note.
+the programmed number of valid tap cycles, then calibrates. After the last read of an interpolation pass the sequencer waits
+for the settle length of six cycles (``SETTLE_CYCLES``), and then until no lane is busy, before it commits the pass to the
+fit solver. A lane is busy from the start of its pass until the sums of its last code are stored, 28 cycles after the last
+read, so the lanes decide the commit and the settle length is a floor under it. Register writes and new runs are taken only
+in idle. Commands that meet a busy sequencer, unknown opcodes and writes to read-only addresses are dropped and counted. The
+outcome of every command in every state is in the interface note.
 
 Link FIFOs
 ~~~~~~~~~~
@@ -258,11 +261,41 @@ divider's fill). Each fit takes up to 64 cycles, and each table 65 words, or 73 
   then runs without a gap, since each pass's four tables (292 cycles) keep pace with the next pass apart from a short wait
   that the buffer rule adds. The twelve tables end near 1,310, against the limit of 1,700.
 - At three lanes, the setting we build, the four passes end near 352, 632, 912 and 1,192, each pass's three tables (219
-  cycles) fit inside the next pass, and the last three tables end near 1,490. The bench measures 1,481, against the bound
-  of 1,700.
+  cycles) fit inside the next pass, and the last three tables end near 1,490. The exact budget below gives 1,481 or 1,482,
+  against the bound of 1,700.
 - At two lanes the six passes end near 1,752 and the last two tables near 1,960, against 3,300.
 
 The reference model gives a schedule estimate for each lane count (1,308, 1,490 and 1,977).
+
+Cycle budget
+~~~~~~~~~~~~
+
+With every slice unmasked and ``out_ready`` held high, the clk_smp side of a run at three lanes is fixed to the cycle. We
+count the capture edge of the last accumulated sample as edge 0. Each row gives the edge at which a register loads.
+
+============================================================================ ======= =========
+Step                                                                         Cycles  Edge
+============================================================================ ======= =========
+sequencer enters calibrate and loads the drain timer (8)                     1       1
+drain expires, ensemble start                                                9       10
+64 ensemble reads, 3 of read latency, 5 tree and prefix stages, done flag    73      83
+first interpolation pass starts                                              2       85
+each pass: last of 64 reads (one every four cycles)                          253
+each pass: lanes idle after the divider, sums stored                         28
+each pass: commit, since the settle length (6) has run out                   1
+next pass starts on the cycle after the commit                               1
+fourth pass committed (85 + 3 x 283 + 282)                                           1,216
+fit of its first slice, header written into the outbound FIFO                39      1,255
+first residual word of that table written                                    6       1,261
+============================================================================ ======= =========
+
+A pass therefore takes 283 cycles from one start to the next. The rest is link time. A word written into the empty outbound
+FIFO is taken at the fourth clk_fab edge after its write (two synchronizer stages, the empty flag and the output register),
+3 to 4 ns later. From the first residual word on, the link runs without a gap to the end of the three tables, since the
+formatter writes faster than the link reads and the FIFO bridges the gaps between tables. The 193 words after it take
+193 ns, so the last word is taken 196 to 197 ns after edge 1,261, which is 220 or 221 clk_smp edges. ``cal_cycles`` is
+therefore 1,481 or 1,482, depending on the phase of clk_fab, and the bench checks that range exactly. A synchronizer stage
+that resolves late in silicon adds one clk_fab cycle.
 
 Size
 ----

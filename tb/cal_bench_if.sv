@@ -46,8 +46,15 @@ interface cal_bench_if (
   int capture_loads = 0;
 
   // CLOCK RECORD
+  // While record_edges is set, the top module enters the time of each rising
+  // edge, in whole ps, before it drives the edge, so checks can count edges
+  // of one clock after an edge of the other.
   longint smp_cycle = 0;
   longint fab_cycle = 0;
+  bit record_edges = 1'b0;
+  longint smp_rises_ps[$];
+  longint fab_rises_ps[$];
+  longint fab_rise_ps = 0;
 
   // TAP DRIVER
   // A beat is {last counted sample, valid, codes}. It is driven after one
@@ -84,15 +91,31 @@ interface cal_bench_if (
   int commands_accepted = 0;
   longint last_accept_cycle = 0;
   bit inbound_gaps = 1'b0;
+  int inbound_spacing = 0;          // idle cycles after each accepted beat
+  int spacing_left = 0;
   bit withdraw_offer = 1'b0;
   bit first_access_pending = 1'b0;
   string first_access_name;
 
   // The cycle count, acceptance and first-access checks share this block so
   // that each reads the handshake as it stood before the edge.
+  // IN_READY RISES
+  // A rise is dated by the edge that loaded in_ready, the one before the
+  // first edge that sees it high.
+  bit in_ready_was_high = 1'b0;
+  int in_ready_rises = 0;
+  longint in_ready_rise_ps = 0;
+  longint previous_rise_ps = 0;
+
   always @(posedge clk_fab) begin
     bit accepted;
     fab_cycle++;
+    if (in_ready === 1'b1 && !in_ready_was_high) begin
+      in_ready_rises++;
+      in_ready_rise_ps = previous_rise_ps;
+    end
+    in_ready_was_high = in_ready === 1'b1;
+    previous_rise_ps = fab_rise_ps;
     accepted = in_valid && in_ready === 1'b1;
     if (first_access_pending && in_ready === 1'b1) begin
       first_access_pending = 1'b0;
@@ -103,12 +126,17 @@ interface cal_bench_if (
     if (accepted) begin
       commands_accepted++;
       last_accept_cycle = fab_cycle;
+      spacing_left = inbound_spacing;
     end
     if (withdraw_offer) begin
       withdraw_offer = 1'b0;
       in_valid <= 1'b0;
     end else if (!in_valid || accepted) begin
-      if (command_queue.size() > 0 && !test_mode && !(inbound_gaps && random_below(4) == 0)) begin
+      if (spacing_left > 0) begin
+        spacing_left--;
+        in_valid <= 1'b0;
+        in_data <= {random32(), random32()};
+      end else if (command_queue.size() > 0 && !test_mode && !(inbound_gaps && random_below(4) == 0)) begin
         in_valid <= 1'b1;
         in_data <= command_queue.pop_front();
       end else begin
@@ -119,10 +147,16 @@ interface cal_bench_if (
   end
 
   // OUT_READY DRIVER
+  // A pulse request holds out_ready high for exactly one edge, then low.
   int ready_mode = READY_HIGH;
+  bit ready_pulse = 1'b0;
 
   always @(posedge clk_fab) begin
-    case (capture_window ? READY_HIGH : ready_mode)
+    if (ready_pulse) begin
+      ready_pulse = 1'b0;
+      ready_mode = READY_LOW;
+      out_ready <= 1'b1;
+    end else case (capture_window ? READY_HIGH : ready_mode)
       READY_HIGH: out_ready <= 1'b1;
       READY_TOGGLE: out_ready <= ~out_ready;
       READY_RANDOM: out_ready <= random_below(8) < 5;
@@ -137,6 +171,8 @@ interface cal_bench_if (
   logic [63:0] reply_words[$];
   int tables_complete = 0;
   int tables_cut = 0;
+  int words_taken = 0;
+  longint word_taken_ps = 0;
   int reset_closures = 0;
   longint table_end_cycle = 0;
 

@@ -7,6 +7,21 @@ package cal_bench_pkg;
   localparam int CAL_CYCLES_LIMIT = 1700;
   localparam longint MINIMUM_RESET_PS = 16000;
 
+  // CYCLE BUDGET
+  // With every slice unmasked and out_ready high, the first residual word
+  // of the last pass is written at a fixed clk_smp edge after the last
+  // sample. The last table word is taken 3 to 4 ns after that write (the
+  // crossing) plus 193 ns for the words behind it.
+  localparam int FIRST_PASS_START = 85;
+  localparam int PASS_CYCLES = 283;
+  localparam int PASS_TO_COMMIT = 282;
+  localparam int COMMIT_TO_HEADER = 39;
+  localparam int HEADER_TO_RESIDUAL = 6;
+  localparam int LAST_RESIDUAL_EDGE = FIRST_PASS_START + (SLICES / LANES - 1) * PASS_CYCLES + PASS_TO_COMMIT
+                                      + COMMIT_TO_HEADER + HEADER_TO_RESIDUAL;
+  localparam real LINK_EARLIEST_NS = 196.0;
+  localparam real LINK_LATEST_NS = 197.0;
+
   // The test procedures are class methods so that the simulator builds each
   // once; tasks of the top module would be expanded at every call site.
   class calibration_test;
@@ -395,6 +410,21 @@ package cal_bench_pkg;
       end
     endtask
 
+    // The figure counts the clk_smp edges up to the clk_fab edge that takes
+    // the last word, so the link time gives a range of one or two counts.
+    task check_cycle_budget(longint cycles);
+      real period_ns;
+      longint earliest;
+      longint latest;
+      period_ns = 0.888889;
+      void'($value$plusargs("period_ns=%f", period_ns));
+      earliest = LAST_RESIDUAL_EDGE + longint'($floor(LINK_EARLIEST_NS / period_ns));
+      latest = LAST_RESIDUAL_EDGE + longint'($floor(LINK_LATEST_NS / period_ns));
+      if (cycles < earliest || cycles > latest) begin
+        fail($sformatf("cal_cycles %0d outside the cycle budget of %0d to %0d", cycles, earliest, latest));
+      end
+    endtask
+
     // One complete run on the queued stimulus, checked word for word against
     // the model. Background traffic may ask for REQUESTED status meanwhile.
     task calibrate(string name, logic [11:0] mask, logic [31:0] count, logic [31:0] window,
@@ -424,6 +454,9 @@ package cal_bench_pkg;
         $display("FIGURE cal_cycles %0d", cycles);
         if (cycles > longint'(CAL_CYCLES_LIMIT)) begin
           fail($sformatf("cal_cycles %0d over the limit of %0d", cycles, CAL_CYCLES_LIMIT));
+        end
+        if (mask == 12'h000 && bench.ready_mode == READY_HIGH && !background) begin
+          check_cycle_budget(cycles);
         end
       end
       wait_tap_idle();
@@ -554,6 +587,7 @@ package cal_bench_pkg;
       run_case("window_empty_codes");
       run_case("window_two_codes");
       run_case("window_clamp");
+      run_case("clamp_boundary");
 
       // repeats, all valid then with gaps
       stimulus.delete();
@@ -891,6 +925,8 @@ package cal_bench_pkg;
       wait_commands_sent(100);
       expect_quiet("held replies");
 
+      release_held_replies();
+
       // the drop count saturates at 255
       for (int i = 0; i < 250; i++) begin
         send(4'(6 + i % 10), 8'(i), 32'(i));
@@ -901,6 +937,148 @@ package cal_bench_pkg;
       wait_status(CAUSE_REQUESTED, word, 500);
       check_requested(word);
       expect_quiet("drop count");
+    endtask
+
+    // INBOUND FLOW CONTROL
+    // Reads offered one every third cycle back up behind held replies until
+    // exactly 25 are taken. Each word then taken from the outbound link lets
+    // one command through, and in_ready must rise between the bounds of the
+    // interface note, counted from the clk_fab edge that took the word.
+    localparam int HELD_READS = 25;
+    localparam int RELEASE_TRIALS = 24;
+    localparam longint EDGE_CLEARANCE_PS = 50;
+
+    function automatic longint edge_after(longint edges[$], longint from_ps, int count);
+      int seen;
+      seen = 0;
+      foreach (edges[i]) begin
+        if (edges[i] > from_ps) begin
+          seen++;
+          if (seen == count) begin
+            return edges[i];
+          end
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic bit clear_of(longint edges[$], longint time_ps);
+      foreach (edges[i]) begin
+        if (edges[i] > time_ps - EDGE_CLEARANCE_PS && edges[i] < time_ps + EDGE_CLEARANCE_PS) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    task wait_inbound_stalled(int quiet_cycles);
+      int quiet;
+      int accepted;
+      quiet = 0;
+      accepted = bench.commands_accepted;
+      while (quiet < quiet_cycles) begin
+        @(posedge bench.clk_fab);
+        quiet = (bench.commands_accepted == accepted && bench.in_ready === 1'b0) ? quiet + 1 : 0;
+        accepted = bench.commands_accepted;
+      end
+    endtask
+
+    task release_held_replies();
+      logic [31:0] data;
+      int accepted_before;
+      int judged;
+      int reads;
+
+      send(OPCODE_WRITE, ADDRESS_SAMPLE_COUNT, 32'h0000_5A17);
+      expect_register(ADDRESS_SAMPLE_COUNT, 32'h0000_5A17);
+      fab_cycles(50);
+      accepted_before = bench.commands_accepted;
+      bench.ready_mode = READY_LOW;
+      bench.inbound_spacing = 2;
+      bench.record_edges = 1'b1;
+      reads = HELD_READS + RELEASE_TRIALS + 8;
+      for (int i = 0; i < reads; i++) begin
+        send(OPCODE_READ, ADDRESS_SAMPLE_COUNT, 32'h0);
+      end
+      wait_inbound_stalled(100);
+      if (bench.commands_accepted - accepted_before != HELD_READS) begin
+        fail($sformatf("held replies: the inbound link took %0d reads, expected %0d",
+                       bench.commands_accepted - accepted_before, HELD_READS));
+      end
+
+      judged = 0;
+      for (int trial = 0; trial < RELEASE_TRIALS; trial++) begin
+        int taken;
+        int rises;
+        int accepted;
+        int waited;
+        longint taken_ps;
+        longint read_earliest_ps;
+        longint read_latest_ps;
+        longint earliest_ps;
+        longint latest_ps;
+
+        taken = bench.words_taken;
+        rises = bench.in_ready_rises;
+        accepted = bench.commands_accepted;
+        bench.ready_pulse = 1'b1;
+        waited = 0;
+        while (bench.in_ready_rises == rises && waited < 40) begin
+          @(posedge bench.clk_fab);
+          waited++;
+        end
+        fab_cycles(4);
+        if (bench.words_taken != taken + 1) begin
+          fail($sformatf("release %0d: %0d outbound words taken for one out_ready pulse", trial,
+                         bench.words_taken - taken));
+        end
+        if (bench.in_ready_rises == rises) begin
+          fail($sformatf("release %0d: in_ready did not rise within 40 clk_fab cycles", trial));
+        end else begin
+          taken_ps = bench.word_taken_ps;
+          read_earliest_ps = edge_after(bench.smp_rises_ps, taken_ps, 3);
+          read_latest_ps = edge_after(bench.smp_rises_ps, taken_ps, 4);
+          earliest_ps = edge_after(bench.fab_rises_ps, read_earliest_ps, 3);
+          latest_ps = edge_after(bench.fab_rises_ps, read_latest_ps, 4);
+          if (read_earliest_ps < 0 || latest_ps < 0) begin
+            fail($sformatf("release %0d: clock edges after %0d ps not recorded", trial, taken_ps));
+          end else if (bench.in_ready_rise_ps < earliest_ps || bench.in_ready_rise_ps > latest_ps) begin
+            fail($sformatf("release %0d: word taken at %0d ps, in_ready rose at %0d ps, bounds %0d to %0d ps", trial,
+                           taken_ps, bench.in_ready_rise_ps, earliest_ps, latest_ps));
+          end
+          // Edges that nearly coincide race in a zero-delay simulation, so such
+          // a release is checked but not counted.
+          if (clear_of(bench.smp_rises_ps, taken_ps) && clear_of(bench.fab_rises_ps, read_earliest_ps)
+              && clear_of(bench.fab_rises_ps, read_latest_ps)) begin
+            judged++;
+          end
+        end
+
+        // the beat in hand refills the FIFO, and the stall holds again
+        wait_inbound_stalled(12 + trial % 8);
+        if (bench.commands_accepted != accepted + 1) begin
+          fail($sformatf("release %0d: %0d commands taken for one freed entry", trial,
+                         bench.commands_accepted - accepted));
+        end
+      end
+      if (judged < RELEASE_TRIALS / 3) begin
+        fail($sformatf("held replies: only %0d of %0d releases clear of near edges", judged, RELEASE_TRIALS));
+      end
+
+      bench.inbound_spacing = 0;
+      bench.record_edges = 1'b0;
+      bench.ready_mode = READY_RANDOM;
+      for (int i = 0; i < reads; i++) begin
+        wait_reply(ADDRESS_SAMPLE_COUNT, data);
+        if (data !== 32'h0000_5A17) begin
+          fail($sformatf("released reply %0d reads %08h", i, data));
+        end
+      end
+      bench.ready_mode = READY_HIGH;
+      wait_commands_sent(100);
+      expect_quiet("released replies");
+      $display("%0.0f ns: held replies released %0d times, %0d clear of near edges", $realtime, RELEASE_TRIALS,
+               judged);
     endtask
 
     // Write, run and unknown opcode are dropped while busy; read and status are served.

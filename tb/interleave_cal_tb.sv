@@ -37,6 +37,8 @@ module interleave_cal_tb;
     .clk_fab(clk_fab)
   );
 
+  localparam int EDGES_KEPT = 64;
+
   initial begin : clock_smp_generator
     if ($value$plusargs("period_ns=%f", smp_period_ns)) begin
       $display("clk_smp period %0.6f ns", smp_period_ns);
@@ -45,6 +47,12 @@ module interleave_cal_tb;
     forever begin
       #(real'(smp_toggle_ps(smp_toggles + 1) - smp_toggle_ps(smp_toggles)) / 1000.0);
       smp_toggles++;
+      if (!clk_smp && bench.record_edges) begin
+        bench.smp_rises_ps.push_back(smp_toggle_ps(smp_toggles));
+        if (bench.smp_rises_ps.size() > EDGES_KEPT) begin
+          void'(bench.smp_rises_ps.pop_front());
+        end
+      end
       clk_smp = ~clk_smp;
     end
   end
@@ -59,6 +67,13 @@ module interleave_cal_tb;
       #(real'(fab_toggle_ps(fab_toggles + 1) - fab_edge_ps) / 1000.0);
       fab_toggles++;
       fab_edge_ps = fab_toggle_ps(fab_toggles);
+      if (!clk_fab && bench.record_edges) begin
+        bench.fab_rises_ps.push_back(fab_edge_ps);
+        if (bench.fab_rises_ps.size() > EDGES_KEPT) begin
+          void'(bench.fab_rises_ps.pop_front());
+        end
+        bench.fab_rise_ps = fab_edge_ps;
+      end
       clk_fab = ~clk_fab;
     end
   end

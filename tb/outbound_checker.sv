@@ -178,6 +178,8 @@ module outbound_checker
         fail("bench.out_data unknown while bench.out_valid is high");
       end
       if (bench.out_valid === 1'b1 && bench.out_ready === 1'b1) begin
+        bench.words_taken++;
+        bench.word_taken_ps = bench.fab_rise_ps;
         take_word(bench.out_data);
         offered = 1'b0;
       end else begin

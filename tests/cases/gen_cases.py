@@ -210,6 +210,33 @@ def case_window_clamp(rng):
     return config, stream
 
 
+# Code 20 holds eight hits, one in each of slices 0 to 7, so E = 8 there. Code 10 sets each slice's
+# cumulative count, so that M * Cs - C at code 20 steps across 512 E, where the error reaches 32768
+# and clamps. Slice 1 lands on 512 E exactly, slice 0 one step of 12 below it, slices 2 to 5 above
+# it and slices 6 to 10 below -512 E. Code 200 fills the rest of every slice's samples.
+BOUNDARY_COUNT = 8
+BOUNDARY_TOTAL = 6000
+
+
+def case_clamp_boundary(rng):
+    total = BOUNDARY_TOTAL + BOUNDARY_COUNT
+    below = [1 if s < BOUNDARY_COUNT else 0 for s in range(cm.SLICES)]
+    targets = [512 * BOUNDARY_COUNT - 12, 512 * BOUNDARY_COUNT]
+    targets += [512 * (BOUNDARY_COUNT + k) + 256 for k in range(1, 5)]
+    low = [0] * cm.SLICES
+    for s, target in enumerate(targets):
+        low[s] = round((target + total) / 12) - below[s]
+    low[cm.SLICES - 1] = BOUNDARY_TOTAL - sum(low)
+    assert low[cm.SLICES - 1] >= 0
+    cycles = max(low[s] + below[s] for s in range(cm.SLICES))
+    stream = Stream()
+    for cycle in range(cycles):
+        stream.add([10 if cycle < low[s] else 20 if cycle < low[s] + below[s] else 200 for s in range(cm.SLICES)])
+    stream.add(random_codes(rng), repeat=20)
+    config = cm.Config(sample_count=cycles)
+    return config, stream
+
+
 def case_invalid_mixed(rng):
     config = cm.Config(sample_count=3000, fit_window=191 << 8 | 64)
     stream = Stream()
@@ -259,6 +286,7 @@ CASES = {
     "invalid_mixed": case_invalid_mixed,
     "single_sample": case_single_sample,
     "no_samples": case_no_samples,
+    "clamp_boundary": case_clamp_boundary,
 }
 
 
@@ -294,6 +322,9 @@ def check_intent(name, config, calibration):
     if name == "window_clamp":
         assert flags_of(calibration, cm.FLAG_GAIN_CLAMP) == unmasked
         assert flags_of(calibration, cm.FLAG_OFFSET_CLAMP) == unmasked
+    if name == "clamp_boundary":
+        assert [calibration.errors[s][20] for s in range(2)] == [32672, cm.ERROR_LIMIT]
+        assert all(abs(calibration.errors[s][20]) == cm.ERROR_LIMIT for s in range(1, 11))
     if name.startswith("mask"):
         assert set(calibration.fits) == unmasked
     if name != "saturation":
