@@ -14,6 +14,7 @@ Run Record                                  Stage        WNS    TNS    Hold   Ov
 5   04_first_full_pass (3 lanes)            sign-off     21.1   0      10.1   2         0     8,588     57,274
 6   06_sign_off, make signoff               sign-off     27.5   0      10.5   3         0     8,582     57,221
 7   07_route_overflow                       layout only  26.7   0      9.9    0         0     8,582     57,230
+8   08_mutant_survivors                     bench        --     --     --     --        --    --        --
 === ======================================= ============ ====== ====== ====== ========= ===== ========= ================
 
 Synthesis slack is the synthesis tool's estimate with a layout model. Run 4 is the tree before timing repair; hold was then
