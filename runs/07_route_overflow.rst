@@ -47,3 +47,5 @@ The margin is thin. On the same netlist, other repair margins gave one to five t
 columns above the histogram row: hold margin 11 ps, or setup 20 ps with hold 12 ps. Vias aligned to the tracks on M3 and M4
 gave one track. VDD and VSS straps spread half a pitch apart gave eight, because twice as many columns then lost tracks.
 Setup and hold slack each moved by under 1 ps, within the spread that placement changes give.
+
+``doc/congestion.png`` draws the global router's overflow edges over the die; from this layout on it shows none.
