@@ -12,57 +12,71 @@ table per slice to the corrector over an in-band link. It is one flat ASAP7 bloc
 The routed block, 197.0 x 123.1 um: the twelve histogram macros in slice order above the tap pins of the south edge, the
 ensemble macro at the north edge, and the link pins at the east end of the south edge.
 
-**Status: signed off.** The whole sign-off command gives SIGNOFF PASS on the routed layout (28 checks passed, the rest
-not applicable), and the project's own checks pass on the same layout. Two items stay open under the project's own keys;
-see "Status" below.
+**Status: signed off, release 1.0.** `make signoff` from a clean checkout of commit `f6ef25c` gives SIGNOFF PASS (29 checks
+passed, the rest not applicable), and the project's own checks pass on the same layout.
+The release check (`signoff run signoff/interleave_cal.toml --release`) on the same build also gives SIGNOFF PASS (30
+passed, the record check included).
 
 ## Targets and results
 
-Figures come from the layout built by `make signoff` from a clean tree at commit `452c7cc` (the test pins' exit order of
-the bench changed after it, in `961a238`), from the sign-off run with that bench on that layout (SIGNOFF PASS, figures
-in `runs/signoff.csv`) and the project's own checks
-(`make own-checks`) on the same layout. SRAM timing and power rest on typical-only Liberty with a 10% derate, so every
-figure that involves a macro is an estimate.
+Every figure below comes from that one run: `make signoff SIGNOFF_ARGS="--record -j 10"` from a clean checkout of
+`f6ef25c` (run 9 of `runs/README.rst`, figures in `runs/signoff.csv`). "sign-off" names a check of the sign-off command in
+that run, and `make own-checks` the project's own checks, which the same target ran on the same layout. SRAM timing and
+power rest on typical-only Liberty with a 10% derate, so every figure that involves a macro is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, every mode | >= 0 at 888.889 ps and 1000 ps | +27.5 ps (func, capture), +423 ps (shift) | sign-off `slack` |
-| Hold slack, SS and FF, every mode | >= 0 | +10.5 ps (FF), +30.5 ps (SS) | sign-off `slack` |
-| Skew per domain, macros counted | 80 ps | 31.5 ps `clk_smp`, 7.1 ps `clk_fab` | `make own-checks` |
-| Insertion per domain, controller included | 350 ps | 308.1 ps `clk_smp`, 216.9 ps `clk_fab` | `make own-checks` |
-| Clock slew at registers, TT | 60 ps | 30.2 ps | sign-off `clocks` |
-| Outline | rectangle 1.6:1, long side south | 196.99 x 123.12 um, 1.600:1 | `make own-checks` |
+| Setup slack, SS, 5% OCV, every mode | >= 0 at 888.889 ps and 1000 ps | +26.7 ps (func, capture), +417 ps (shift) | sign-off `slack` |
+| Hold slack, SS and FF, every mode | >= 0 | +9.9 ps (FF), +32.6 ps (SS) | sign-off `slack` |
+| Skew per domain, macros counted | 80 ps | 31.2 ps `clk_smp`, 5.1 ps `clk_fab` | `make own-checks` |
+| Insertion per domain, controller included | 350 ps | 306.8 ps `clk_smp`, 213.6 ps `clk_fab` | `make own-checks` |
+| Clock slew at registers, TT | 60 ps | 30.4 ps | sign-off `clocks` |
+| Outline | rectangle 1.6:1, long side south; die at most 24,260 um2 | 196.992 x 123.120 um, 1.600:1, 24,254 um2 | sign-off `goals`, `make own-checks` |
 | Start utilization | 52% | 51.9% (55.2% after routing) | `make own-checks`, sign-off `placement` |
-| Pins | data south on M5/M7, clocks, resets and test west on M4/M6 | as required, in the neighbours' order | `make own-checks`, `make check-floorplan` |
-| Routing | M1 to M7 for signals | M2 to M7, 0 router violations, no DRC marker outside the rules that stock blocks break | sign-off `routing`, `drc` |
-| SLVT share | 35% | 6.6% | `make own-checks` |
-| Static IR drop | 3% per rail | 2.25% (15.8 mV) at 121.3 mW | sign-off `ir`, `power` |
-| Sample to SRAM write | 6 cycles | 6 (RTL assertion in every bench run) | bench |
-| `cal_cycles` | 1,700 | 1,481 | bench `workload` |
+| Pins | data south on M5/M7, clocks, resets and test west on M4/M6 | as required, in the neighbours' order (`doc/pin_table.csv`) | `make own-checks`, sign-off `rebuilt` |
+| Routing | M1 to M7 for signals | M2 to M7, 0 router violations, global routing without overflow | sign-off `routing`, router log |
+| DRC and LVS | no class beyond a stock block's | 0 violations; pins and ports on their nets | sign-off `drc`, `lvs` |
+| SLVT share | 35% | 6.7% (3,836 of 57,230 cells) | `make own-checks` |
+| Static IR drop | 3% per rail | 2.26% (15.8 mV) at 121.3 mW, with the chip feed below | sign-off `ir`, `power` |
+| Sample to SRAM write | 6 cycles | 6 (RTL assertion in every bench run) | sign-off `bench` |
+| `cal_cycles` | 1,700 | 1,481 (1,481 to 1,482 over the runs) | sign-off `bench`, `goals` |
 | Synthesized cells | about 50,000 | 48,386 | sign-off `size` |
 | Scan chains | 16 (14 `clk_smp`, 2 `clk_fab`) | 16, 788/787 and 241/240 flops, all shift | `make own-checks` |
 | Controller pulses | one launch, one capture per trigger | as required, none in the other domain | `make own-checks` |
-| Mutants, coverage | 85% and 70%; 90% | 86.7% and 100%; lines 100%, branches 99.8% | sign-off `mutants`, `coverage` |
+| Mutants, coverage | 85% and 70%; 90% | 93.3% and 100%; lines 100%, branches 99.8% | sign-off `mutants`, `coverage` |
 
-## Status
+The block's figures hold only with the chip feeding its M9 straps as the integration notes describe: bumps 40 um apart for
+each rail with a row over the macro row. Sign-off counts each histogram macro at its Liberty power plus the specification's
+2.0 mW, so almost all of the current is drawn in the macro row. With the bumps 50 um apart the drop was 3.1 to 3.8% on an
+earlier layout (`runs/05_static_drop.rst`), over the limit.
 
-Closed:
+## Release 1.0
 
-- Specification, interface, integration notes and the design review table (`doc/`).
-- RTL at full size with `INTERP_LANES` = 3, chosen from the first synthesis. **The RTL is frozen** as of commit
-  `6040807`, whose change to the fit solver's lane index came from a synthesis warning and an equivalence check without an
-  answer; every later RTL change needs a reason from a report, a review or a failing test.
-- Bench: 12 runs pass in the sign-off command on the RTL and on both netlists.
-- Constraints for the three modes, with a reason for each exception; the early sign-off passes on the placed layout.
-- Flow from synthesis to GDS and the hand-off views, with scan, clock trees, routing, the supply grid and an ECO stage.
-- The placed netlist is proved equal to the RTL (`make equiv-layout`, about 10 s).
-- The project's own checks pass on the routed layout.
-
-Open (in `signoff/pending` under the project's own keys):
-
-- Global routing ends with 3 tracks of overflow on 3 edges (2 after the repair's incremental routing) beside the core's
-  supply straps near the macro row; detailed routing is clean.
-- Four mutants of the default draw survive (`runs/03_bench_under_signoff.rst`), and the bar is met with none to spare.
+- Commit: `f6ef25c`. Sign-off verdict: SIGNOFF PASS, 29 passed, not applicable: frozen, antenna (the kit has no antenna
+  rules), levels, faults, record (written by `--record`).
+  Release check (`--release`) on the same build: SIGNOFF PASS, 30 passed, the record check within 2% of
+  `runs/signoff.csv`.
+- Closed: specification, interface, integration notes with the pin table, the exception table of every mode and a line
+  per hand-off view, the design review; RTL at full size with `INTERP_LANES` = 3 (frozen since `6040807`); the 12-run
+  bench; constraints of the three modes with a reason for each exception; the flow from synthesis to GDS and the hand-off
+  views; the outline fixed at the figures derived at the RTL freeze; global routing without overflow
+  (`runs/07_route_overflow.rst`); `signoff/pending` is empty.
+- Open, with figure and cause:
+  - Two mutants of the default draw survive (28 of 30 caught, bar 26): the fit solver's clock gate enable stuck at 1,
+    which changes no cycle that the interface defines, and bit 15 of the fit squares stuck at 0, which never reach
+    32,768. Seeds 2 and 3 leave 1 and 3 of 30 and 3 and 5 of 20 in control logic, each with its reason in
+    `runs/08_mutant_survivors.rst`. No proof was run on them.
+  - The fit solver's gated clock is not checked to stop while the solver is idle. Only an assertion inside the RTL could
+    see it, and the RTL stays frozen.
+  - The per-segment clock budget of the specification is missed in its shares while the total fits: at the clock-tree
+    stage of this run, `clk_smp` at the slow corner has a trunk of 141.8 ps (budget 120), leaves of 108.7 ps (70) and an
+    ungated path of 223.2 ps (190), with 309.7 ps of insertion against 350 (flow log of the clock-tree stage).
+  - ASAP7 M6 and M7 have no double-width rule, so clock trunks carry double spacing only.
+  - Global routing ends without overflow on this netlist, but other repair margins gave one to five tracks again beside the
+    supply strap columns above the histogram row, so the margin is thin.
+- Not checked: the Liberty views' arcs against the sign-off slack, and the port delays and clocks of the hand-off SDC.
+  The macros' timing and power come from typical-only Liberty. The mutant survivors' reasons rest on reading the RTL,
+  not on proofs.
 
 ## Use
 
@@ -75,7 +89,9 @@ through global placement with its guard, the equivalence of the placed netlist w
 placed layout and the floorplan check, and ends with a line of steps passed and failed.
 
 Other targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make handoff` (GDS, LEF, Liberty and
-SPEF per corner, netlist, SDC per mode under `build/flow/handoff`), `make eco`, `make own-checks`, and `make signoff`, which
+SPEF per corner, netlist, SDC per mode under `build/flow/handoff`, and the pin table), `make eco`, `make own-checks`
+(scan shift, four-state outputs, controller pulses, targets, the pin and exception tables, the LEF's pins and the corner
+views, each with its bad case), `make doc-pins`, which writes `doc/pin_table.csv` from the layout, and `make signoff`, which
 rebuilds everything from a clean tree and runs the whole sign-off and the own checks. `build/` holds every result and is
 not committed.
 
