@@ -420,6 +420,11 @@ module interleave_cal
     .clk_gated   (clk_fit)
   );
 
+  // The solver and formatter clock stops while they have no work: outside
+  // calibration, with no status word waiting, no reply and no write.
+  a_fit_clock_idle: assert property (@(posedge clk_fit) disable iff (rst_smp !== 1'b0 || scan_en !== 1'b0)
+    cal_active || run_done || status_waiting || req_valid || out_wr_en);
+
   fit_solver #(
     .INTERP_LANES (INTERP_LANES)
   ) u_fit (
