@@ -84,9 +84,14 @@ Survivors that remain, none of which changes an output that the interface define
 The coverage figures before are those of the earlier record and were not run again first. The one branch not reached is
 the else arm of the solver's lane index guard (fit_solver.sv line 183), which only a power-up code can take.
 
-Not checked: an assertion that the fit clock stops while the solver and formatter are idle was run in a scratch build with
-the design's names bound from outside, in all twelve runs on the design and with the enable forced to 1, where it failed.
-It is not in the RTL, which stays frozen, because sign-off's mutant build strips assertions and the check would not change
-the score. The fit gate therefore stays untested at the ports. No proof was run on the survivors listed above; the
-reasons are from reading the RTL and, for the clamp boundary and the fit gate, from simulation. The scores come from
-``signoff run --only mutants`` with the default draw and ``--seed 2`` and ``--seed 3``, before and after the bench change.
+The fit clock gate now has an assertion in the RTL (``a_fit_clock_idle`` in the top), which every bench run checks:
+the gated clock of the solver and formatter must not pulse while they have no work, that is outside calibration, with no
+status word waiting, no reply and no write. With the gate's enable tied to 1 in a scratch copy, all twelve runs of
+``signoff run --only bench`` failed on it::
+
+    fail run/test=workload: %Error: interleave_cal.sv:425: Assertion failed in interleave_cal_tb.dut.a_fit_clock_idle
+
+Sign-off's mutant build reads the RTL without assertions, so the mutant still counts as a survivor there. No proof was run
+on the survivors listed above; the reasons are from reading the RTL and, for the clamp boundary, from simulation. The
+scores come from ``signoff run --only mutants`` with the default draw and ``--seed 2`` and ``--seed 3``, before and after
+the bench change.

@@ -66,8 +66,8 @@ earlier layout (`runs/05_static_drop.rst`), over the limit.
     which changes no cycle that the interface defines, and bit 15 of the fit squares stuck at 0, which never reach
     32,768. Seeds 2 and 3 leave 1 and 3 of 30 and 3 and 5 of 20 in control logic, each with its reason in
     `runs/08_mutant_survivors.rst`. No proof was run on them.
-  - The fit solver's gated clock is not checked to stop while the solver is idle. Only an assertion inside the RTL could
-    see it, and the RTL stays frozen.
+  - The fit solver's gated clock is checked to stop while it has no work only by an RTL assertion, which every bench run
+    evaluates but sign-off's mutant build leaves out, so its mutant stays a survivor there.
   - The per-segment clock budget of the specification is missed in its shares while the total fits: at the clock-tree
     stage of this run, `clk_smp` at the slow corner has a trunk of 141.8 ps (budget 120), leaves of 108.7 ps (70) and an
     ungated path of 223.2 ps (190), with 309.7 ps of insertion against 350 (flow log of the clock-tree stage).
