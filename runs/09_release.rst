@@ -3,7 +3,10 @@ Release 1.0: one sign-off run at one commit
 
 ``make signoff SIGNOFF_ARGS="--record -j 10"`` ran from a clean checkout of commit ``f6ef25c``, with an empty build
 folder. It synthesized the RTL, built the layout to GDS and the hand-off views, ran the whole sign-off and then the
-project's own checks, in 21.5 minutes. The sign-off summary::
+project's own checks, in 21.5 minutes. The run was repeated from a clean checkout of ``ac849ff``, the release, after the
+fit clock assertion joined the RTL (``runs/08_mutant_survivors.rst``), in 24 minutes. The assertion adds no logic, and
+both runs gave the same netlist of 48,386 cells, the same layout and the same figures to the last digit. The sign-off
+summary of the release run::
 
     PASS  rebuilt      1 of 1 items passed, 0 s
     PASS  slack        54 of 54 items passed, 220 s
@@ -20,13 +23,13 @@ none wrong or unknown), the four-state run with no unknown control output after 
 simulation through shift, capture and back to shift in each fast domain, the targets, the pin and exception tables, the
 LEF's pins against the DEF's and the two corner views, each with its bad case rejected.
 
-``signoff run signoff/interleave_cal.toml --release`` on the same build then gave::
+``signoff run signoff/interleave_cal.toml --release`` on the build of each run then gave::
 
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS interleave_cal: 30 passed; not applicable: frozen, antenna, levels, faults
 
 =========================== =========================== ================================
-Figure                      Run 6 (452c7cc)             Run 9 (f6ef25c)
+Figure                      Run 6 (452c7cc)             Runs 9 and 10 (release)
 =========================== =========================== ================================
 Setup slack, SS             +27.5 ps                    +26.7 ps
 Hold slack, FF              +10.5 ps                    +9.9 ps

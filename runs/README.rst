@@ -16,10 +16,12 @@ Run Record                                  Stage        WNS    TNS    Hold   Ov
 7   07_route_overflow                       layout only  26.7   0      9.9    0         0     8,582     57,230
 8   08_mutant_survivors                     bench        --     --     --     --        --    --        --
 9   09_release, make signoff                sign-off     26.7   0      9.9    0         0     8,582     57,230
+10  09_release, release ac849ff             sign-off     26.7   0      9.9    0         0     8,582     57,230
 === ======================================= ============ ====== ====== ====== ========= ===== ========= ================
 
 Synthesis slack is the synthesis tool's estimate with a layout model. Run 4 is the tree before timing repair; hold was then
 repaired. The figures of runs 5 and 6 are the sign-off command's, except overflow, which is the router's. Run 6 is the rebuild
 from a clean tree by ``make signoff`` after the supply grid changed, recorded in ``runs/signoff.csv``. Run 7 is the layout
-after the strap and placement fix, judged by the sign-off command's layout and timing checks alone. Run 9 is the release:
-``make signoff`` from a clean checkout of ``f6ef25c``, recorded in ``runs/signoff.csv``, and ``--release`` on its build.
+after the strap and placement fix, judged by the sign-off command's layout and timing checks alone. Runs 9 and 10 are
+``make signoff`` from clean checkouts of ``f6ef25c`` and of the release ``ac849ff``, with the same figures, recorded in
+``runs/signoff.csv``, and ``--release`` on each build.
