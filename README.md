@@ -12,7 +12,7 @@ table per slice to the corrector over an in-band link. It is one flat ASAP7 bloc
 The routed block, 197.0 x 123.1 um: the twelve histogram macros in slice order above the tap pins of the south edge, the
 ensemble macro at the north edge, and the link pins at the east end of the south edge.
 
-**Status: signed off, release 1.0.** `make signoff` from a clean checkout of commit `f6ef25c` gives SIGNOFF PASS (29 checks
+**Status: signed off, release 1.0.** `make signoff` from a clean checkout of commit `ac849ff` gives SIGNOFF PASS (29 checks
 passed, the rest not applicable), and the project's own checks pass on the same layout.
 The release check (`signoff run signoff/interleave_cal.toml --release`) on the same build also gives SIGNOFF PASS (30
 passed, the record check included).
@@ -20,7 +20,7 @@ passed, the record check included).
 ## Targets and results
 
 Every figure below comes from that one run: `make signoff SIGNOFF_ARGS="--record -j 10"` from a clean checkout of
-`f6ef25c` (run 9 of `runs/README.rst`, figures in `runs/signoff.csv`). "sign-off" names a check of the sign-off command in
+`ac849ff` (run 10 of `runs/README.rst`, figures in `runs/signoff.csv`). "sign-off" names a check of the sign-off command in
 that run, and `make own-checks` the project's own checks, which the same target ran on the same layout. SRAM timing and
 power rest on typical-only Liberty with a 10% derate, so every figure that involves a macro is an estimate.
 
@@ -52,15 +52,15 @@ earlier layout (`runs/05_static_drop.rst`), over the limit.
 
 ## Release 1.0
 
-- Commit: `f6ef25c`. Sign-off verdict: SIGNOFF PASS, 29 passed, not applicable: frozen, antenna (the kit has no antenna
+- Commit: `ac849ff`. Sign-off verdict: SIGNOFF PASS, 29 passed, not applicable: frozen, antenna (the kit has no antenna
   rules), levels, faults, record (written by `--record`).
   Release check (`--release`) on the same build: SIGNOFF PASS, 30 passed, the record check within 2% of
   `runs/signoff.csv`.
 - Closed: specification, interface, integration notes with the pin table, the exception table of every mode and a line
-  per hand-off view, the design review; RTL at full size with `INTERP_LANES` = 3 (frozen since `6040807`); the 12-run
-  bench; constraints of the three modes with a reason for each exception; the flow from synthesis to GDS and the hand-off
-  views; the outline fixed at the figures derived at the RTL freeze; global routing without overflow
-  (`runs/07_route_overflow.rst`); `signoff/pending` is empty.
+  per hand-off view, the design review; RTL at full size with `INTERP_LANES` = 3 (frozen since `6040807`, with one
+  assertion added since in `ed42327`); the 12-run bench; constraints of the three modes with a reason for each
+  exception; the flow from synthesis to GDS and the hand-off views; the outline fixed at the figures derived at the RTL
+  freeze; global routing without overflow (`runs/07_route_overflow.rst`); `signoff/pending` is empty.
 - Open, with figure and cause:
   - Two mutants of the default draw survive (28 of 30 caught, bar 26): the fit solver's clock gate enable stuck at 1,
     which changes no cycle that the interface defines, and bit 15 of the fit squares stuck at 0, which never reach
