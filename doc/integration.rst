@@ -251,7 +251,8 @@ included, is an estimate with a 10% derate.
 - Liberty, slow and fast (``interleave_cal.slow.lib``, ``interleave_cal.fast.lib``): timing models written by the views stage
   from the final database, each with its corner's extracted parasitics and the functional constraints without their driving
   cell. ``make view-corners`` checks that every output's clock-to-output in the fast view is under 0.8 of the slow view's,
-  which a view written with both corners loaded fails. Nothing compares the arcs with the slack of the sign-off run.
+  which a view written with both corners loaded fails. ``make liberty-arcs`` compares every arc with the final database
+  timed at the same corner, in functional mode with the same constraints and that corner's SPEF, as described below.
 - Netlist (``interleave_cal.v``): written by the final stage without taps, fill and decaps, and copied unchanged. The scan
   shift simulation through every chain and the clock controller simulation run on it. Sign-off writes and checks its own
   netlist from the database, and the equivalence proof in CI takes the placed netlist.
@@ -260,13 +261,74 @@ included, is an estimate with a 10% derate.
   nothing checks these files themselves.
 - SDC of each mode (``func.sdc``, ``shift.sdc``, ``capture.sdc``): each mode's constraints written flat from the final
   database at the slow corner, with the port budgets tied to this layout's mean clock arrival. ``make exception-table``
-  compares their exceptions with the table above. Sign-off times the source constraints of each mode, not these files, so
-  their port delays and clocks are checked by nothing.
+  compares their exceptions with the table above. Sign-off times the source constraints of each mode, not these files.
+  ``make handoff-sdc`` checks their clocks and port delays against the specification, as described below.
 - Pin table (``build/flow/pin_table.csv``): written from the final DEF. Sign-off's ``rebuilt`` check compares it with the
   committed copy shown below.
 
-Nothing checks the Liberty arcs against the sign-off run, or the port delays and clocks of the hand-off SDC. The SPEF files are read by the target
-check but compared with nothing.
+The Liberty views hold each arc as a table over the slews at the clock and data pins and, for an output, the load on the
+pin. We compare every arc at an index point of its table, where no interpolation enters:
+
+- Setup and hold of an input are read at zero slew at both pins, which is what the constraints without a driving cell give.
+  The view takes the worst register that the port reaches on each clock. Setup is the data delay from the port plus the
+  register's setup time less the clock delay to that register, and hold is the clock delay less the data delay plus the
+  hold time. Both include the 5% derate, so the layout is timed with it.
+- Clock-to-output is read at the first load point, which is the pin's own capacitance, so the layout's output is timed
+  with no load outside. The view writes this arc and the clock tree arcs without the derate, because the chip's timing
+  applies its own to the model. The layout is timed with the derate removed for them.
+- The earliest and latest clock tree arcs are the earliest and latest arrival of the clock at any register or macro, at
+  zero slew on the clock pin.
+
+We judge every arc by the side on which it errs. A setup or hold arc, or a latest clock-to-output or clock tree arrival,
+that is below the layout's hides a miss from the chip's timing, and so does an earliest arrival that is above it. On that
+side an arc may differ from the layout only by the view's rounding to 0.01 ps (the port timing table has 0.001 ps). On the
+other side the arc is pessimistic and costs the chip team margin, which we allow up to 2% of the period of the arc's clock:
+17.8 ps for clk_smp, 20 ps for clk_fab and 200 ps for scan_clk. That is how far the sign-off command lets a recorded slack
+move, so a view that wastes more than that is flagged. The minimum period and pulse width of the clock pins come from the
+registers' own checks and are not compared. Every port of the view must have its arcs in the layout, and every port that the
+layout times must have its arcs in the view.
+
+A Liberty arc cannot hold a false path or a maximum delay. The functional constraints put such exceptions on ``rst_smp_n``,
+``rst_fab_n``, ``scan_in``, ``scan_out`` and ``test_domain``, so the check prints the arcs of these ports as notes and does
+not judge them, but still fails if one of them is missing from the view. The chip team must take the functional timing of
+these ports from the hand-off constraints, not from the view. In the release views both reset pins have hold arcs, although
+the constraints declare their hold false, and their setup arcs carry no trace of the 444 ps bound.
+
+``make handoff-sdc`` reads each mode's hand-off constraints and checks every clock (source port, period, waveform of half
+the period, and setup and hold uncertainty) against the clock table of the sign-off configuration, and every port's input
+or output delay against the port budgets there. A delay equals its budget, because both count from the clock at the block's
+registers, and each must be tied to a register's clock pin. In shift every budget refers to scan_clk. Each port of the
+table in "Interface of the interleave calibrator", section Ports, must have exactly the delays that its budget gives in that
+mode and no others, every input the driving cell and every output the load of the sign-off configuration. The budgets of
+`Constraints at the boundary`_ must equal those of the configuration. A line of the constraints that the check cannot read
+fails it.
+
+The release views pass the comparison. The largest differences of the judged arcs were:
+
+====== ========================== ============================ ============================
+Corner Arc                        Largest pessimism (ps)       Largest optimism (ps)
+====== ========================== ============================ ============================
+slow   setup                      6.714 (``in_valid``)         0.005 (``tap_data[36]``)
+slow   hold                       0.006 (``in_valid``)         0.005 (``tap_data[40]``)
+slow   latest clock-to-output     0.573 (``out_data[63]``)     none
+slow   earliest clock-to-output   0.048 (``out_data[38]``)     0.005 (``out_data[0]``)
+slow   latest clock tree          0.005 (clk_fab)              0.002 (clk_smp)
+slow   earliest clock tree        none                         0.004 (clk_fab)
+fast   setup                      1.917 (``in_valid``)         0.005 (``tap_data[14]``)
+fast   hold                       0.005 (``tap_data[72]``)     0.005 (``tap_data[16]``)
+fast   latest clock-to-output     0.258 (``out_data[22]``)     none
+fast   earliest clock-to-output   0.005 (``out_data[43]``)     0.005 (``out_data[10]``)
+fast   latest clock tree          none                         0.003 (clk_smp)
+fast   earliest clock tree        none                         0.002 (clk_fab)
+====== ========================== ============================ ============================
+
+The setup arcs of ``in_valid`` and ``out_ready`` are the most pessimistic. Their paths share gates with the nets of
+``in_ready`` and ``out_valid``, and the view times them with those outputs still at the last load point of their own tables
+(46.08 fF) in place of the 4 fF of the constraints. Every latest clock-to-output is above the layout by a fraction of a
+picosecond, for a cause that is not known. Among the noted ports, ``scan_out`` differs by at most 0.77 ps (slow) and the
+setup arcs of ``scan_in`` by at most 0.005 ps.
+
+The SPEF files are read by the target check and by the arc comparison, and compared with nothing.
 
 Pin table
 ---------

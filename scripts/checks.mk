@@ -8,6 +8,8 @@ OWN_CHAINS ?= $(RESULTS_DIR)/4_place_chains.txt
 OWN_FINAL_ODB ?= $(RESULTS_DIR)/6_final.odb
 OWN_START_ODB ?= $(RESULTS_DIR)/2_scan.odb
 OWN_SPEF_DIR ?= $(HANDOFF_DIR)
+OWN_SYNTH ?= $(SYNTH_NETLIST_FILES)
+OWN_RTL_FILES ?= $(RTL_FILES)
 SIMULATE = tools/simulate.sh
 MACRO_MODELS = models/fakeregfile_64x64.sv models/fakeram7_64x256.sv
 SIM_ARGUMENTS = $(foreach lib,$(LIB_FILES),--liberty $(lib)) $(foreach model,$(MACRO_MODELS),--model $(model)) \
@@ -15,7 +17,7 @@ SIM_ARGUMENTS = $(foreach lib,$(LIB_FILES),--liberty $(lib)) $(foreach model,$(M
 SCAN_CHECK = python3 scripts/scan_shift.py $(SIM_ARGUMENTS) --bench tests/scan_shift_tb.sv
 CLOCK_CHECK = python3 scripts/clock_pulses.py $(SIM_ARGUMENTS) --bench tests/clock_controller_tb.sv
 UNKNOWN_CHECK = python3 scripts/unknown_outputs.py $(SIM_ARGUMENTS) --bench tests/unknown_outputs_tb.sv
-TARGET_CHECK = python3 scripts/check_targets.py --synth $(SYNTH_NETLIST_FILES)
+TARGET_CHECK = python3 scripts/check_targets.py --synth $(OWN_SYNTH)
 TARGET_REPORTS = $(foreach m,$(MODES),$(OWN_CHECKS_DIR)/targets/$(m).rpt)
 
 .PHONY: own-checks own-checks-bad scan-shift unknown-outputs clock-pulses check-targets \
@@ -23,7 +25,8 @@ TARGET_REPORTS = $(foreach m,$(MODES),$(OWN_CHECKS_DIR)/targets/$(m).rpt)
   view-corners view-corners-bad
 
 own-checks: scan-shift unknown-outputs clock-pulses check-targets own-checks-bad \
-  pin-table pin-table-bad exception-table exception-table-bad lef-pins lef-pins-bad view-corners view-corners-bad
+  pin-table pin-table-bad exception-table exception-table-bad lef-pins lef-pins-bad view-corners view-corners-bad \
+  liberty-arcs liberty-arcs-bad handoff-sdc handoff-sdc-bad
 
 scan-shift: $(OWN_NETLIST) $(OWN_CHAINS)
 	@mkdir -p $(OWN_CHECKS_DIR)
@@ -31,7 +34,7 @@ scan-shift: $(OWN_NETLIST) $(OWN_CHAINS)
 
 unknown-outputs:
 	@mkdir -p $(OWN_CHECKS_DIR)
-	$(UNKNOWN_CHECK) --work $(OWN_CHECKS_DIR)/unknown $(RTL_FILES) > $(OWN_CHECKS_DIR)/unknown.log; status=$$?; cat $(OWN_CHECKS_DIR)/unknown.log; exit $$status
+	$(UNKNOWN_CHECK) --work $(OWN_CHECKS_DIR)/unknown $(OWN_RTL_FILES) > $(OWN_CHECKS_DIR)/unknown.log; status=$$?; cat $(OWN_CHECKS_DIR)/unknown.log; exit $$status
 
 clock-pulses: $(OWN_NETLIST)
 	@mkdir -p $(OWN_CHECKS_DIR)
@@ -51,7 +54,7 @@ $(OWN_CHECKS_DIR)/targets/%.rpt: $(OWN_FINAL_ODB) $(call MODE_SDC,%) $(foreach c
 	TARGET_DB=$< TARGET_REPORT=$@ SDC_FILE=$(call MODE_SDC,$*) MODE=$* TARGET_SPEF_DIR=$(OWN_SPEF_DIR) \
 	  $(PNR) -exit flow/target_report.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 
-check-targets: $(OWN_CHECKS_DIR)/targets/start.rpt $(TARGET_REPORTS) $(SYNTH_NETLIST_FILES)
+check-targets: $(OWN_CHECKS_DIR)/targets/start.rpt $(TARGET_REPORTS) $(OWN_SYNTH)
 	$(TARGET_CHECK) --start $< $(foreach r,$(TARGET_REPORTS),--report $(r)) $(foreach f,$(wildcard constraints/*.sdc),--sdc $(f)) \
 	  > $(OWN_CHECKS_DIR)/targets.log; status=$$?; cat $(OWN_CHECKS_DIR)/targets.log; exit $$status
 
@@ -70,7 +73,7 @@ endef
 UNKNOWN_BAD_RTL = $(OWN_CHECKS_DIR)/bad/unknown_rtl
 TARGET_BAD_ITEMS = outline:;start_utilization:;slvt:;pin_sides:;pin_order:;skew_func_clk_smp:;insertion_func_clk_smp:;clock_slew_func_slow:
 
-own-checks-bad: $(OWN_NETLIST) $(OWN_CHAINS) $(SYNTH_NETLIST_FILES)
+own-checks-bad: $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_SYNTH)
 	$(call expect_fail,scan_chains_short,$(SCAN_CHECK) --chains tests/cases/scan_chains_short.txt \
 	  --work $(OWN_CHECKS_DIR)/bad/scan_short $(OWN_NETLIST),chain 3:)
 	$(call expect_fail,scan_misstitch,$(SCAN_CHECK) --chains $(OWN_CHAINS) --edit tests/cases/scan_misstitch.edit \
@@ -143,3 +146,4 @@ view-corners: $(VIEW_LIBS) scripts/view_corners.py
 view-corners-bad: $(VIEW_LIBS) scripts/view_corners.py
 	$(call expect_fail,view_corners_bad,$(VIEW_CHECK) $(HANDOFF_DIR)/$(DESIGN_NAME).slow.lib \
 	  $(HANDOFF_DIR)/$(DESIGN_NAME).slow.lib,corner:)
+include scripts/views.mk
