@@ -116,7 +116,7 @@ Address Name          Access Reset        Fields
 ======= ============= ====== ============ ============================================================
 0x00    SLICE_MASK    RW     0x00000000   [11:0] a 1 masks slice s
 0x01    SAMPLE_COUNT  RW     0x00001000   [31:0] tap cycles with tap_valid to accumulate
-0x02    FIT_WINDOW    RW     0x0000FF00   [7:0] lowest code, [15:8] highest code of the fit
+0x02    FIT_WINDOW    RW     0x0000FE00   [7:0] lowest code, [15:8] highest code of the fit
 0x03    STATUS        RO                  [1:0] state, [15:4] saturation flags of slices 0..11,
                                           [23:16] drop count
 0x04    RUN_COUNT     RO     0x00000000   [15:0] runs completed with DONE, wrapping
@@ -125,6 +125,11 @@ Address Name          Access Reset        Fields
 Unused bits read as 0 and writes to them are ignored. A write to a read-only or unmapped address is dropped. The states are
 0 idle, 1 clear, 2 accumulate and 3 calibrate. Register writes are accepted only in idle, so a run always uses the values that
 stood when it started.
+
+The reset value of ``FIT_WINDOW`` (codes 0 to 254) is that of release 1.1. Release 1.0 reset it to 0x0000FF00, codes 0 to
+255. Every unmasked slice counts exactly ``SAMPLE_COUNT`` samples, so e_s[255] is 0 whenever code 255 holds samples and no
+bin has saturated, and any input that over-ranges puts samples there. Code 255 has no upper transition, so that point
+carries no information and only pulled each slice's line toward zero at x = 127. A written window is used as before.
 
 A masked slice does not count samples, adds nothing to the ensemble and gets no table. With every slice masked the run still
 passes through all phases and ends with its DONE status word.

@@ -80,8 +80,11 @@ Unit clock gates
 
 There is one gate per histogram lane, one per interpolation lane, one for the ensemble builder and one for the fit solver and
 formatter, each with its test enable on scan_en. A histogram lane's gate is open in clear, and in the other phases of a run when
-its slice is unmasked. Every unit gate is forced open while its domain is in reset, so that registers behind a closed gate
-still see the reset edges.
+its slice is unmasked. The fit solver and formatter's gate is open in calibrate and in the cycle that an abort ends a run. It
+is also open from a reset, the end of a run or an abort until the RESET, DONE or ABORTED status word that this event owes
+has been written to the outbound FIFO, while a decoded read or status command waits for its reply, and in every cycle in
+which the formatter writes the outbound FIFO. It is closed at all other times. Every unit gate is forced open while its
+domain is in reset, so that registers behind a closed gate still see the reset edges.
 
 Resets
 ------
@@ -209,6 +212,11 @@ the sums of x and x squared and the denominator are therefore formed once per ru
 writes. Per slice the solver forms four products and two divisions with a pipelined multiplier and a radix-4 divider, in at
 most 64 cycles, so the four slices of a pass fit inside one 280-cycle pass. It holds one result for the formatter and takes
 the next slice's sums only when that result has gone.
+
+The window resets to codes 0 to 254 from release 1.1, where release 1.0 took codes 0 to 255. Code 255 has no upper
+transition. Every unmasked slice counts the same number of samples, so its error is 0 whenever it holds samples, as it does
+when the input over-ranges. At x = 127 that point has the most leverage on the gain, and in 1.0 it pulled each slice's line
+toward zero at code 255.
 
 The formatter reads one slice's errors from its macro at one word per cycle, in fit order, while the lanes run the next pass
 on other macros. It forms four residuals a cycle as the line at x, x+1, x+2 and x+3, stepping the line by four gains a word,
