@@ -1,0 +1,21 @@
+# ECO SYNTHESIS
+# The patched copy is synthesized by the same script as the release, with its own files.
+$(ECO_SYNTH): $(ECO_DIR)/design.json $(wildcard constraints/*.sdc) tools/synth.tcl
+	@mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_TOP=$(DESIGN_TOP) SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SYNTH_SDC) \
+	  SYNTH_FILES="$(ECO_RTL_FILES)" $(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log
+
+# ECO POINTS
+# The equivalence checker compares the 1.0 synthesis with that of the patched RTL. Its diagnosis
+# names each register whose next state differs; eco_points.py writes them one a line for
+# scripts/eco_edits.py, and fails on any verdict but a difference it could place.
+$(ECO_CHANGED): $(ECO_SYNTH) $(BASE_SYNTH) tools/eco_points.py
+	rm -rf $(EQUIV_DIR)/eco && mkdir -p $(EQUIV_DIR)/eco/inputs
+	cp $(BASE_SYNTH) $(EQUIV_DIR)/eco/inputs/release.v
+	cp $(ECO_SYNTH) $(EQUIV_DIR)/eco/inputs/patched.v
+	sed -e 's#@TOP@#$(DESIGN_TOP)#g' -e 's#@WALL@#$(EQUIV_WALL_S)#' \
+	  -e "s#@LIBS@#$(EQUIV_LIB_LIST)#" tools/eco_points.yaml.in > $(EQUIV_DIR)/eco/job.yaml
+	-cd $$(realpath $(EQUIV_DIR)/eco) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1
+	python3 tools/eco_points.py $(EQUIV_DIR)/eco/report.json --output $@
