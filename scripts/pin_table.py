@@ -4,6 +4,7 @@ import argparse
 import csv
 import fnmatch
 import io
+import os
 import re
 import sys
 import tomllib
@@ -329,7 +330,7 @@ def main():
         return 1
 
     text = io.StringIO()
-    text.write(f"# written by scripts/pin_table.py from {arguments.def_file}\n")
+    text.write(f"# written by scripts/pin_table.py from the final DEF ({os.path.basename(arguments.def_file)})\n")
     writer = csv.writer(text, lineterminator="\n")
     writer.writerow(HEADER)
     writer.writerows(rows)
