@@ -24,8 +24,9 @@ all: place def timing
 # A stage runs again only when the content of one of its inputs, or one of
 # its settings, changes. Each stamp holds the hash of both and is rewritten
 # only when that hash differs, so make sees the change through its date.
+# A fourth argument puts the stamp in another folder.
 define stamp
-$(STAMPS)/$(1).sha256: FORCE $(2)
+$(or $(4),$(STAMPS))/$(1).sha256: FORCE $(2)
 	@mkdir -p $$(@D) $(LOGS)
 	@{ sha256sum $(2); printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))') '$(PNR)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -205,12 +206,86 @@ test: check-floorplan early
 # Every level is built again from the sources, to GDS and the hand-off
 # views, before the sign-off command and the project's own checks run.
 # Both run whatever the other gives, and the target fails if either does.
+# Release 1.1 is then built on the new 1.0 database and judged the same way.
 signoff:
-	rm -rf $(RESULTS_DIR) $(SYNTH_DIR)
+	rm -rf $(RESULTS_DIR) $(SYNTH_DIR) $(ECO_DIR)
 	$(MAKE) gds handoff
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-release || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
+
+# RELEASE 1.1: FUNCTIONAL ECO
+
+# The 1.0 sources stay as they are. The patches in eco/ apply to a copy of
+# them, from which the bench, the model's tests and synthesis of 1.1 run.
+# The layout of 1.1 is the 1.0 database changed by flow/eco_function.tcl.
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(shell git ls-files rtl models model tb tests design.json doc)
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+ECO_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DIR)/design.json)
+BASE_RESULTS := build/flow
+BASE_SYNTH := build/synth/$(DESIGN_TOP).v
+ECO_CHANGED = $(ECO_DIR)/changed_registers.txt
+ECO_EDITS = $(ECO_DIR)/edits.txt
+ECO_ODB = $(ECO_FLOW)/5_eco_function.odb
+
+.PHONY: eco-src eco-synth eco-edits eco-layout eco-release eco-own-checks eco-model eco-bench
+
+ECO_STAMPS = $(ECO_DIR)/stamps
+
+$(eval $(call stamp,eco_src,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py,,$(ECO_STAMPS)))
+
+$(ECO_DIR)/design.json: $(ECO_STAMPS)/eco_src.sha256
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
+	for file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$file || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json --root $(ECO_SRC) --output $@
+
+# The registers whose next state differs between the two syntheses, from the
+# equivalence checker, and the edits that give the 1.0 netlist their new logic.
+$(ECO_EDITS): $(ECO_CHANGED) $(ECO_SYNTH) $(BASE_SYNTH) $(BASE_RESULTS)/6_final.def scripts/eco_edits.py scripts/netlist_cones.py
+	python3 scripts/eco_edits.py --old $(BASE_SYNTH) --new $(ECO_SYNTH) --changed $(ECO_CHANGED) \
+	  $(foreach lib,$(filter-out %SEQ_%,$(LIB_FILES)),--liberty $(lib)) --layout $(BASE_RESULTS)/6_final.def --output $@
+
+ECO_START_SPEF = $(foreach c,$(CORNERS),$(BASE_RESULTS)/handoff/$(DESIGN_NAME).$(c).spef)
+
+$(eval $(call stamp,eco_function,$(BASE_RESULTS)/6_final.odb $(ECO_START_SPEF) $(ECO_EDITS) $(wildcard constraints/*.sdc) $(BACK_END_TCL) flow/eco_function.tcl,$(ROUTE_VARS),$(ECO_STAMPS)))
+
+$(ECO_ODB): $(ECO_STAMPS)/eco_function.sha256
+	@mkdir -p $(ECO_FLOW)/logs
+	SDC_FILE=$(FLOW_SDC) ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_START_SPEF_DIR=$(BASE_RESULTS)/handoff \
+	  ECO_EDITS=$(ECO_EDITS) RESULTS_DIR=$(ECO_FLOW) \
+	  $(PNR) -exit flow/eco_function.tcl > $(ECO_FLOW)/logs/5_eco_function.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/5_eco_function.log; exit 1; }
+	@grep -h '^STAGE\|^TIMING\|^ECO' $(ECO_FLOW)/logs/5_eco_function.log
+
+-include tools/eco.mk
+
+eco-src: $(ECO_DIR)/design.json
+eco-synth: $(ECO_SYNTH)
+eco-edits: $(ECO_EDITS)
+eco-layout: $(ECO_ODB)
+
+# The final database, GDS and hand-off views of 1.1 come from the same rules
+# as those of 1.0, in the folder of 1.1.
+eco-release: $(ECO_ODB)
+	$(MAKE) RESULTS_DIR=$(ECO_FLOW) ROUTED_ODB=$(ECO_ODB) gds handoff
+
+eco-own-checks: eco-release
+	$(MAKE) own-checks RESULTS_DIR=$(ECO_FLOW) ROUTED_ODB=$(ECO_ODB) OWN_CHECKS_DIR=$(ECO_DIR)/checks \
+	  OWN_SYNTH=$(ECO_SYNTH) OWN_RTL_FILES="$(ECO_RTL_FILES)" \
+	  OWN_START_ODB=$(BASE_RESULTS)/2_scan.odb OWN_CHAINS=$(BASE_RESULTS)/4_place_chains.txt
+
+eco-model: $(ECO_DIR)/design.json
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
+	cd $(ECO_SRC) && python3 tests/cases/gen_cases.py --check
 
 # The project's own checks on the final layout hang on this target from
 # their own include.
