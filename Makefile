@@ -295,13 +295,14 @@ include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off command's lock, design, bench, mutant and coverage checks
-# (coverage since the RTL freeze), the flow through global placement with its guard, the placed
-# netlist proved equal to the RTL, the early sign-off of the placed layout and the floorplan
-# check. Every step runs, and the last line counts them.
-CI_STEPS = ci-model ci-signoff guard guard-bad equiv-layout ci-early check-floorplan
+# (coverage since the RTL freeze), release 1.1's patch with its model tests and bench, the flow
+# through global placement with its guard, the placed netlist proved equal to the RTL, the early
+# sign-off of the placed layout and the floorplan check. Every step runs, and the last line
+# counts them.
+CI_STEPS = ci-model ci-signoff ci-eco guard guard-bad equiv-layout ci-early check-floorplan
 CI_ONLY = lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-signoff ci-early
+.PHONY: ci ci-model ci-signoff ci-eco ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -316,6 +317,11 @@ ci-model:
 
 ci-signoff:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_ONLY) -j 8 --out build/signoff/ci
+
+# Release 1.1's patch must still apply, and its model tests and bench pass.
+ci-eco: $(ECO_DIR)/design.json
+	$(MAKE) --no-print-directory eco-model
+	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci-eco
 
 ci-early: $(RESULTS_DIR)/4_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/4_place.def -j 8 --out build/signoff/ci-early
