@@ -8,14 +8,15 @@ $(ECO_SYNTH): $(ECO_DIR)/design.json $(wildcard constraints/*.sdc) tools/synth.t
 	@grep -h 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log
 
 # ECO POINTS
-# The equivalence checker compares the 1.0 synthesis with that of the patched RTL. Its diagnosis
-# names each register whose next state differs; eco_points.py writes them one a line for
-# scripts/eco_edits.py, and fails on any verdict but a difference it could place.
+# The equivalence checker compares the 1.0 synthesis with that of the patched RTL. It exits 1 on
+# the difference that is expected, so its report is judged instead: eco_points.py writes each
+# register of the diagnosis one a line for scripts/eco_edits.py, and fails on any verdict but a
+# difference it could place, or on a missing report.
 $(ECO_CHANGED): $(ECO_SYNTH) $(BASE_SYNTH) tools/eco_points.py
 	rm -rf $(EQUIV_DIR)/eco && mkdir -p $(EQUIV_DIR)/eco/inputs
 	cp $(BASE_SYNTH) $(EQUIV_DIR)/eco/inputs/release.v
 	cp $(ECO_SYNTH) $(EQUIV_DIR)/eco/inputs/patched.v
 	sed -e 's#@TOP@#$(DESIGN_TOP)#g' -e 's#@WALL@#$(EQUIV_WALL_S)#' \
 	  -e "s#@LIBS@#$(EQUIV_LIB_LIST)#" tools/eco_points.yaml.in > $(EQUIV_DIR)/eco/job.yaml
-	-cd $$(realpath $(EQUIV_DIR)/eco) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1
+	cd $$(realpath $(EQUIV_DIR)/eco) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || true; }
 	python3 tools/eco_points.py $(EQUIV_DIR)/eco/report.json --output $@
