@@ -195,7 +195,10 @@ Fit
 
 Residual
     r_s[b] is 0 for an empty code. Otherwise L = offset * 1024 + gain * x and r_s[b] = e_s[b] - floor(L / 1024), clamped
-    to [-16384, 16383], in 1/64 LSB. The corrector subtracts offset, gain and residual from the slice's codes.
+    to [-16384, 16383], in 1/64 LSB.
+
+An error is where the slice's transitions lie against the ensemble's, so a slice whose codes read high has its transitions
+early and a negative error. The corrector therefore adds offset, gain and residual to the slice's codes.
 
 All fields are two's complement.
 
