@@ -46,7 +46,7 @@ figure = "nets_rerouted"
 max = 20
 
 # Release 1.0 signed off with 26.7 ps of setup slack (func, SS) and 9.9 ps of hold slack (FF).
-# The change sits on no path within 100 ps of either, so those paths move only where the router
+# The new gate's own paths are far from both, so the worst paths can move only where the router
 # disturbs the wires beside the new gate. We allow 5 ps, less than one inverter at SS.
 [[goal]]
 figure = "setup_slack_ns"
