@@ -108,6 +108,19 @@ took the word, ``in_ready`` rises:
 In a zero-delay simulation each synchronizer stage takes the new value at the first edge after it changes, so ``in_ready``
 rises at the earlier bound unless two of the edges concerned coincide.
 
+A read or status command taken at the clk_fab edge before an abort meets the abort's ABORTED word at the outbound FIFO.
+Their order depends on the words waiting for the corrector. We give it for the accumulate phase with ``out_ready`` held low,
+no status word owed and no other command taken in the ten clk_fab cycles before the read:
+
+- With 15 words or fewer waiting, the reply goes first.
+- With 17 waiting, the outbound side is full and the ABORTED word goes first.
+- With exactly 16 waiting, the reply is issued one clk_smp cycle later, because the formatter's clock has been stopped
+  since its last write and its first cycle back only retires that write's credit. Each command is written into the
+  inbound FIFO at the clk_fab edge after the one that took it. When one clk_smp edge falls between the two writes, the
+  abort acts first and the ABORTED word leaves ahead of the reply. When two fall between them, the reply goes first.
+
+With 16 waiting either order can occur where a synchronizer stage samples a pointer as it changes.
+
 Registers
 ---------
 

@@ -95,3 +95,33 @@ Sign-off's mutant build reads the RTL without assertions, so the mutant still co
 on the survivors listed above; the reasons are from reading the RTL and, for the clamp boundary, from simulation. The
 scores come from ``signoff run --only mutants`` with the default draw and ``--seed 2`` and ``--seed 3``, before and after
 the bench change.
+
+The ``u_cg_fit`` survivor is now caught at the ports. The reply's own clk_fab edge on ``out_valid`` never moves, since a
+reply that meets one free outbound word has 15 words ahead of it. What moves is its order against an abort. The reply to
+a read taken one clk_fab edge before an abort, in accumulate with 16 words waiting on a stalled outbound link, is issued
+one clk_smp cycle late by the correct design, because the formatter's first cycle after its clock stopped only retires
+the credit of its last write. The abort acts in that cycle and the ABORTED word leaves first, unless two clk_smp edges
+fall between the two commands' inbound FIFO writes. With the gate held open the reply is issued at once and always
+leaves first. The interface note's flow control now gives the order with 15, 16 and 17 words waiting, and the abort run
+checks it in eight trials with 16 waiting (six clear of near edges with the run's seed) and one each with 15 and 17.
+With the enable tied to 1 and the assertion removed in a scratch copy, the abort run failed in all eight trials with 16
+waiting::
+
+    fail run/test=abort: BENCH FAIL at 27294.616 ns: reply against abort 0: 16 waiting, 1 clk_smp edges from
+        27233116 to 27234116 ps, the reply went first
+
+========================== ============================== ==============================
+Draw                       Before                         After
+========================== ============================== ==============================
+default, all               28 of 30 (93%)                 29 of 30 (97%)
+default, control           20 of 20 (100%)                20 of 20 (100%)
+seed 2, all                29 of 30 (97%)                 29 of 30 (97%)
+seed 2, control            17 of 20 (85%)                 18 of 20 (90%)
+abort run                  0.27 s                         0.39 s
+bench                      12 of 12 runs, 8.1 s           12 of 12 runs, 9.9 s
+========================== ============================== ==============================
+
+The figures before are those of the table above, except the times, which come from a bench run without this change.
+The one survivor left in the default draw is the solver's square bit 15. In the seed 2 draw the abort run now also
+catches the gate's enable term stuck at 1. Seed 3 was not run again. The bench time is sign-off's simulation total, and
+most of its change is run-to-run variation outside the abort run.

@@ -1150,6 +1150,119 @@ package cal_bench_pkg;
                cause_name(status_cause(word)));
     endtask
 
+    // REPLY AGAINST AN ABORT
+    // A read taken one clk_fab edge before an abort, in accumulate and with
+    // out_ready low, meets the ABORTED word at the outbound FIFO. Eight trials
+    // have 16 words waiting and one each has 15 and 17. With 16 the order
+    // follows the clk_smp edges between the two inbound FIFO writes, and a
+    // trial with an edge within 50 ps of either write races in a zero-delay
+    // simulation, so it is not judged.
+    localparam int ORDER_TRIALS = 10;
+
+    task reply_against_abort(int trial, int waiting, inout int judged, inout int two_edges);
+      logic [63:0] word;
+      logic [31:0] data;
+      int accepted;
+      longint read_taken_ps;
+      longint abort_taken_ps;
+      longint read_written_ps;
+      longint abort_written_ps;
+      int smp_edges;
+      bit aborted_first;
+      bit expected_aborted_first;
+      bit clear;
+
+      expected_saturation = '0;
+      send(OPCODE_RUN, 8'h00, random32());
+      wait_commands_sent(200);
+      wait_state(STATE_ACCUMULATE);
+      bench.ready_mode = READY_LOW;
+      for (int i = 0; i < waiting; i++) begin
+        send(OPCODE_READ, ADDRESS_SAMPLE_COUNT, 32'h0);
+        fab_cycles(12);
+      end
+      fab_cycles(12 + trial);
+
+      // date both takes by the clk_fab edge before the falling edge that sees them
+      accepted = bench.commands_accepted;
+      read_taken_ps = -1;
+      abort_taken_ps = -1;
+      send(OPCODE_READ, ADDRESS_SLICE_MASK, 32'h0);
+      send(OPCODE_ABORT, 8'h00, 32'h0);
+      while (bench.commands_accepted < accepted + 2) begin
+        @(negedge bench.clk_fab);
+        if (bench.commands_accepted >= accepted + 1 && read_taken_ps < 0) begin
+          read_taken_ps = bench.fab_rise_ps;
+        end
+        if (bench.commands_accepted >= accepted + 2) begin
+          abort_taken_ps = bench.fab_rise_ps;
+        end
+      end
+      fab_cycles(4);
+
+      // each command is written into the inbound FIFO at the clk_fab edge after its take
+      read_written_ps = edge_after(bench.fab_rises_ps, read_taken_ps, 1);
+      abort_written_ps = edge_after(bench.fab_rises_ps, abort_taken_ps, 1);
+      if (abort_taken_ps != read_written_ps) begin
+        fail($sformatf("reply against abort %0d: read taken at %0d ps, abort at %0d ps, not at consecutive edges", trial,
+                       read_taken_ps, abort_taken_ps));
+      end
+      if (abort_written_ps < 0 || edge_after(bench.smp_rises_ps, abort_written_ps, 1) < 0) begin
+        fail($sformatf("reply against abort %0d: clock edges after %0d ps not recorded", trial, abort_written_ps));
+      end
+      smp_edges = edge_after(bench.smp_rises_ps, read_written_ps, 2) <= abort_written_ps ? 2 : 1;
+      clear = clear_of(bench.smp_rises_ps, read_written_ps) && clear_of(bench.smp_rises_ps, abort_written_ps);
+      if (waiting < 16) begin
+        expected_aborted_first = 1'b0;
+      end else if (waiting > 16) begin
+        expected_aborted_first = 1'b1;
+      end else begin
+        expected_aborted_first = smp_edges == 1;
+      end
+
+      fab_cycles(40);
+      bench.ready_mode = READY_HIGH;
+      while (bench.status_words.size() == 0 && bench.reply_words.size() <= waiting) begin
+        @(negedge bench.clk_fab);
+      end
+      aborted_first = bench.reply_words.size() == waiting;
+      if (aborted_first != expected_aborted_first && (clear || waiting != 16)) begin
+        fail($sformatf("reply against abort %0d: %0d waiting, %0d clk_smp edges from %0d to %0d ps, %s went first",
+                       trial, waiting, smp_edges, read_written_ps, abort_written_ps,
+                       aborted_first ? "ABORTED" : "the reply"));
+      end
+      if (clear && waiting == 16) begin
+        judged++;
+        two_edges += smp_edges == 2;
+      end
+
+      wait_status(CAUSE_ABORTED, word, 400);
+      fab_cycles(40);
+      for (int i = 0; i < waiting; i++) begin
+        wait_reply(ADDRESS_SAMPLE_COUNT, data, 10);
+      end
+      wait_reply(ADDRESS_SLICE_MASK, data, 10);
+      expect_status_register(STATE_IDLE);
+      expect_quiet($sformatf("reply against abort %0d", trial));
+    endtask
+
+    task replies_against_abort();
+      int judged;
+      int two_edges;
+      judged = 0;
+      two_edges = 0;
+      bench.record_edges = 1'b1;
+      for (int trial = 0; trial < ORDER_TRIALS; trial++) begin
+        reply_against_abort(trial, trial == 8 ? 15 : trial == 9 ? 17 : 16, judged, two_edges);
+      end
+      bench.record_edges = 1'b0;
+      if (judged < 3) begin
+        fail($sformatf("reply against abort: only %0d of 8 trials clear of near edges", judged));
+      end
+      $display("%0.0f ns: reply against abort, 16 words waiting in 8 trials, %0d clear of near edges, %0d of them %s",
+               $realtime, judged, two_edges, "with two clk_smp edges");
+    endtask
+
     task test_abort();
       logic [63:0] expected[$];
       logic [63:0] word;
@@ -1218,6 +1331,8 @@ package cal_bench_pkg;
       expect_status_register(STATE_IDLE);
       expect_register(ADDRESS_RUN_COUNT, 32'(expected_runs));
       expect_quiet("run right after an abort");
+
+      replies_against_abort();
 
       calibrate("after aborts", 12'h000, 300, 32'h0000_FF00);
     endtask
