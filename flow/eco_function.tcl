@@ -217,6 +217,7 @@ foreach inst $new_cells {
   lassign [$inst getLocation] x y
   puts [format "ECO places %s (%s) at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
 }
+write_db $::env(RESULTS_DIR)/5_eco_placed.odb
 
 # REROUTE
 
