@@ -17,6 +17,8 @@ Run Record                                  Stage        WNS    TNS    Hold   Ov
 8   08_mutant_survivors                     bench        --     --     --     --        --    --        --
 9   09_release, make signoff                sign-off     26.7   0      9.9    0         0     8,582     57,230
 10  09_release, release ac849ff             sign-off     26.7   0      9.9    0         0     8,582     57,230
+11  10_release_1_1, 1.1 at a868d8a          sign-off     26.7   0      9.9    0         0     8,582     57,230
+12  10_release_1_1, release 3a5fc36         sign-off     26.7   0      9.9    0         0     8,582     57,230
 === ======================================= ============ ====== ====== ====== ========= ===== ========= ================
 
 Synthesis slack is the synthesis tool's estimate with a layout model. Run 4 is the tree before timing repair; hold was then
@@ -24,4 +26,8 @@ repaired. The figures of runs 5 and 6 are the sign-off command's, except overflo
 from a clean tree by ``make signoff`` after the supply grid changed, recorded in ``runs/signoff.csv``. Run 7 is the layout
 after the strap and placement fix, judged by the sign-off command's layout and timing checks alone. Runs 9 and 10 are
 ``make signoff`` from clean checkouts of ``f6ef25c`` and of the release ``ac849ff``, with the same figures, recorded in
-``runs/signoff.csv``, and ``--release`` on each build.
+``runs/signoff.csv``, and ``--release`` on each build. Runs 11 and 12 are ``make signoff``
+from clean checkouts of ``a868d8a`` and of the release ``3a5fc36``, each building 1.0 and then 1.1 on its database. Their
+rows give the 1.1 layout, whose slack and cell count equal 1.0's. Their overflow is that of 1.0's global route, since the
+ECO's incremental route reports none. Run 12 is recorded in
+``runs/signoff.csv`` for both, with ``--release`` on its build.

@@ -13,3 +13,17 @@ interleave_cal,setup_slack_ns,0.02673
 interleave_cal,synth_cells,48386
 interleave_cal,timed_endpoints,72923
 interleave_cal,wire_length_um,387940
+interleave_cal_eco,bench_cal_cycles,1481
+interleave_cal_eco,cell_area_um2,8582.25
+interleave_cal_eco,core_area_um2,23566.9
+interleave_cal_eco,die_area_um2,24253.7
+interleave_cal_eco,excepted_endpoints,664
+interleave_cal_eco,exceptions,32
+interleave_cal_eco,hold_slack_ns,0.009897
+interleave_cal_eco,max_delays_ns,1.332
+interleave_cal_eco,period_ns,0.888889
+interleave_cal_eco,power_mw,121.307
+interleave_cal_eco,setup_slack_ns,0.02673
+interleave_cal_eco,synth_cells,48194
+interleave_cal_eco,timed_endpoints,72923
+interleave_cal_eco,wire_length_um,387955

@@ -4,25 +4,28 @@
 It counts a code histogram per slice, builds the ensemble of the slices, takes each slice's error at every code from the
 difference of the cumulative histograms, fits offset and gain over a programmed window, and sends a 256-entry residual INL
 table per slice to the corrector over an in-band link. It is one flat ASAP7 block at 1.125 GHz (SS, 0.63 V, 100 C) with
-48,386 synthesized cells, 12 `fakeregfile_64x64` histogram memories and one `fakeram7_64x256` ensemble memory, three clocks
-(`clk_smp`, `clk_fab`, `scan_clk`) and three modes (`func`, `shift`, `capture`).
+48,194 synthesized cells (48,386 in release 1.0), 12 `fakeregfile_64x64` histogram memories and one `fakeram7_64x256`
+ensemble memory, three clocks (`clk_smp`, `clk_fab`, `scan_clk`) and three modes (`func`, `shift`, `capture`).
 
 ![Routed layout](doc/layout.png)
 
-The routed block, 197.0 x 123.1 um: the twelve histogram macros in slice order above the tap pins of the south edge, the
-ensemble macro at the north edge, and the link pins at the east end of the south edge.
+The routed block of release 1.0, 197.0 x 123.1 um, which release 1.1 changes by one gate: the twelve histogram macros in
+slice order above the tap pins of the south edge, the ensemble macro at the north edge, and the link pins at the east end
+of the south edge.
 
-**Status: signed off, release 1.0.** `make signoff` from a clean checkout of commit `ac849ff` gives SIGNOFF PASS (29 checks
-passed, the rest not applicable), and the project's own checks pass on the same layout.
-The release check (`signoff run signoff/interleave_cal.toml --release`) on the same build also gives SIGNOFF PASS (30
-passed, the record check included).
+**Status: signed off, release 1.1.** `make signoff` from a clean checkout of commit `3a5fc36` rebuilds release 1.0 and
+then release 1.1 on its database, and gives SIGNOFF PASS for both (29 and 30 checks passed, the rest not applicable);
+the project's own checks pass on both layouts. The release check (`--release`) on the same build gives SIGNOFF PASS for
+both configurations (30 and 31 passed, the record check included).
 
 ## Targets and results
 
 Every figure below comes from that one run: `make signoff SIGNOFF_ARGS="--record -j 10"` from a clean checkout of
-`ac849ff` (run 10 of `runs/README.rst`, figures in `runs/signoff.csv`). "sign-off" names a check of the sign-off command in
-that run, and `make own-checks` the project's own checks, which the same target ran on the same layout. SRAM timing and
-power rest on typical-only Liberty with a 10% derate, so every figure that involves a macro is an estimate.
+`3a5fc36` (run 12 of `runs/README.rst`, figures in `runs/signoff.csv`), and is the figure of release 1.1, the layout
+that is handed off. Release 1.0's figures in the same run are equal to the last digit except where a row says otherwise.
+"sign-off" names a check of `signoff run signoff/interleave_cal_eco.toml` in that run, and `make own-checks` the project's
+own checks, which the same target ran on the same layout. SRAM timing and power rest on typical-only Liberty with a 10%
+derate, so every figure that involves a macro is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,23 +37,60 @@ power rest on typical-only Liberty with a 10% derate, so every figure that invol
 | Outline | rectangle 1.6:1, long side south; die at most 24,260 um2 | 196.992 x 123.120 um, 1.600:1, 24,254 um2 | sign-off `goals`, `make own-checks` |
 | Start utilization | 52% | 51.9% (55.2% after routing) | `make own-checks`, sign-off `placement` |
 | Pins | data south on M5/M7, clocks, resets and test west on M4/M6 | as required, in the neighbours' order (`doc/pin_table.csv`) | `make own-checks`, sign-off `rebuilt` |
-| Routing | M1 to M7 for signals | M2 to M7, 0 router violations, global routing without overflow | sign-off `routing`, router log |
+| Routing | M1 to M7 for signals | M2 to M7, 0 router violations, global routing without overflow (1.0) | sign-off `routing`, router log |
 | DRC and LVS | no class beyond a stock block's | 0 violations; pins and ports on their nets | sign-off `drc`, `lvs` |
 | SLVT share | 35% | 6.7% (3,836 of 57,230 cells) | `make own-checks` |
 | Static IR drop | 3% per rail | 2.26% (15.8 mV) at 121.3 mW, with the chip feed below | sign-off `ir`, `power` |
 | Sample to SRAM write | 6 cycles | 6 (RTL assertion in every bench run) | sign-off `bench` |
 | `cal_cycles` | 1,700 | 1,481 (1,481 to 1,482 over the runs) | sign-off `bench`, `goals` |
-| Synthesized cells | about 50,000 | 48,386 | sign-off `size` |
+| Synthesized cells | about 50,000 | 48,194 (1.0: 48,386) | sign-off `size` |
 | Scan chains | 16 (14 `clk_smp`, 2 `clk_fab`) | 16, 788/787 and 241/240 flops, all shift | `make own-checks` |
 | Controller pulses | one launch, one capture per trigger | as required, none in the other domain | `make own-checks` |
-| Mutants, coverage | 85% and 70%; 90% | 93.3% and 100%; lines 100%, branches 99.8% | sign-off `mutants`, `coverage` |
+| Mutants, coverage | 85% and 70%; 90% | 96.7% and 100%; lines 100%, branches 99.8% | sign-off `mutants`, `coverage` |
+| Change from 1.0 | the ECO's own goals | 1 cell added, 1 removed, 0 resized, 0 moved, 13 nets rerouted | sign-off `frozen`, `goals` |
+| Hand-off views | arcs and constraints as timed and specified | no arc optimistic by over 0.01 ps or pessimistic by over 2% of its period; SDC as specified | `make own-checks` |
 
 The block's figures hold only with the chip feeding its M9 straps as the integration notes describe: bumps 40 um apart for
 each rail with a row over the macro row. Sign-off counts each histogram macro at its Liberty power plus the specification's
 2.0 mW, so almost all of the current is drawn in the macro row. With the bumps 50 um apart the drop was 3.1 to 3.8% on an
 earlier layout (`runs/05_static_drop.rst`), over the limit.
 
+## Release 1.1
+
+- Commit: `3a5fc36`. Sign-off verdicts in run 12: release 1.0 (`signoff/interleave_cal.toml`) SIGNOFF PASS, 29 passed;
+  release 1.1 (`signoff/interleave_cal_eco.toml`) SIGNOFF PASS, 30 passed, its `frozen` and `goals` checks included.
+  Release checks (`--release`) on the same build: SIGNOFF PASS for both, 30 and 31 passed, each record check within 2%
+  of `runs/signoff.csv`.
+- The change: `FIT_WINDOW` resets to codes 0 to 254 (0x0000FE00; 1.0 reset to 0x0000FF00). Every unmasked slice counts
+  exactly `SAMPLE_COUNT` samples, so code 255 carries an error of zero whenever it holds samples, as it does when the input
+  over-ranges, and the 1.0 default fit took that point at x = 127. In the reference model it pulls each slice's line toward
+  zero at code 255 (`runs/10_release_1_1.rst`). A written window works as before.
+- How it is built: the RTL, model, bench and case changes are one patch, `eco/fit_window_reset.patch`, which make applies to
+  a copy under `build/eco/src`; main keeps the 1.0 sources. The ECO stage (`flow/eco_function.tcl`) starts from the 1.0
+  final database: it replaces the one gate in front of `u_dec.window_hi[0]`'s data pin, legalizes the new gate with every
+  other cell locked, reroutes the nets whose pins changed and fills the gaps. No placement, clock tree or full route runs.
+- Closed with 1.1: the hand-off views are checked (`make own-checks`): each Liberty port arc against the layout's timing at
+  its corner, and the hand-off constraints of each mode against the specification, each with a bad case. The fit
+  solver's clock gate enable stuck at 1 is caught at the ports by the order of a reply against an abort, which the
+  interface note now gives (`runs/08_mutant_survivors.rst`). The interface note's sign of the correction is fixed: the
+  corrector adds offset, gain and residual.
+- Open, with figure and cause:
+  - One mutant of the default draw survives (29 of 30 caught, bar 26): bit 15 of the fit squares stuck at 0, which
+    never reach 32,768. No proof was run on it.
+  - The per-segment clock budget of the specification is missed in its shares while the total fits, as at 1.0: at the
+    clock-tree stage, `clk_smp` at the slow corner has a trunk of 141.8 ps (budget 120), leaves of 108.7 ps (70) and an
+    ungated path of 223.2 ps (190), with 309.7 ps of insertion against 350. The ECO did not touch the tree.
+  - ASAP7 M6 and M7 have no double-width rule, so clock trunks carry double spacing only.
+  - The Liberty views carry no timing exception, so the reset, scan and `test_domain` ports' arcs are reported, not
+    judged; the chip takes those ports' timing from the hand-off constraints.
+- Not checked: the macros' timing and power come from typical-only Liberty. The seed 3 mutant draw was not run again after
+  the bench change.
+
 ## Release 1.0
+
+Release 1.0 is rebuilt by the first half of `make signoff` on any later commit, since its RTL, flow and constraints stay
+as they were (`make gds handoff` alone builds it to GDS and the hand-off views). Its figures are those of the table above
+but for the synthesized cells (48,386).
 
 - Commit: `ac849ff`. Sign-off verdict: SIGNOFF PASS, 29 passed, not applicable: frozen, antenna (the kit has no antenna
   rules), levels, faults, record (written by `--record`).
@@ -84,16 +124,18 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/interleave_cal.toml --only lock,design,bench,mutants,coverage`, the flow
+It runs the model's tests, `signoff run signoff/interleave_cal.toml --only lock,design,bench,mutants,coverage`, release
+1.1's patch with its model tests and `signoff run signoff/interleave_cal_eco.toml --only lock,design,bench`, the flow
 through global placement with its guard, the equivalence of the placed netlist with the RTL, the early sign-off of the
 placed layout and the floorplan check, and ends with a line of steps passed and failed.
 
 Other targets: `make synth`, `make place`, `make route`, `make final`, `make gds`, `make handoff` (GDS, LEF, Liberty and
 SPEF per corner, netlist, SDC per mode under `build/flow/handoff`, and the pin table), `make eco`, `make own-checks`
-(scan shift, four-state outputs, controller pulses, targets, the pin and exception tables, the LEF's pins and the corner
-views, each with its bad case), `make doc-pins`, which writes `doc/pin_table.csv` from the layout, and `make signoff`, which
-rebuilds everything from a clean tree and runs the whole sign-off and the own checks. `build/` holds every result and is
-not committed.
+(scan shift, four-state outputs, controller pulses, targets, the pin and exception tables, the LEF's pins, the corner
+views, the Liberty arcs and the hand-off constraints, each with its bad case), `make doc-pins`, which writes
+`doc/pin_table.csv` from the layout, `make eco-release` and `make eco-own-checks`, which build and check release 1.1
+under `build/eco` from the 1.0 database, and `make signoff`, which rebuilds both releases from a clean tree and runs the
+whole sign-off and the own checks on each. `build/` holds every result and is not committed.
 
 ## Tools
 
@@ -115,6 +157,7 @@ ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`).
 | `flow/` | the layout scripts and their settings (`flow/config.mk`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of 1.0 and 1.1, their shared settings, the locked limits and the open items |
+| `eco/` | the patch of release 1.1 against the 1.0 sources |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and the records of the runs that decided something |
