@@ -83,14 +83,18 @@ earlier layout (`runs/05_static_drop.rst`), over the limit.
   - ASAP7 M6 and M7 have no double-width rule, so clock trunks carry double spacing only.
   - The Liberty views carry no timing exception, so the reset, scan and `test_domain` ports' arcs are reported, not
     judged; the chip takes those ports' timing from the hand-off constraints.
+  - The order of a reply against an abort with 16 outbound words waiting, which the bench now checks, follows the
+    formatter's credit timing behind its clock gate, so a later change there must change the interface note with it.
+  - The zero-overflow margin of 1.0's global routing stays thin, as at 1.0; the ECO's incremental route reported none.
 - Not checked: the macros' timing and power come from typical-only Liberty. The seed 3 mutant draw was not run again after
   the bench change.
 
 ## Release 1.0
 
 Release 1.0 is rebuilt by the first half of `make signoff` on any later commit, since its RTL, flow and constraints stay
-as they were (`make gds handoff` alone builds it to GDS and the hand-off views). Its figures are those of the table above
-but for the synthesized cells (48,386).
+as they were (`make gds handoff` alone builds it to GDS and the hand-off views). In run 12 its figures are those of the
+table above but for the synthesized cells (48,386), since the bench and the view checks added with 1.1 run on it too. The
+list below is that of the 1.0 release.
 
 - Commit: `ac849ff`. Sign-off verdict: SIGNOFF PASS, 29 passed, not applicable: frozen, antenna (the kit has no antenna
   rules), levels, faults, record (written by `--record`).
