@@ -123,5 +123,6 @@ bench                      12 of 12 runs, 8.1 s           12 of 12 runs, 9.9 s
 
 The figures before are those of the table above, except the times, which come from a bench run without this change.
 The one survivor left in the default draw is the solver's square bit 15. In the seed 2 draw the abort run now also
-catches the gate's enable term stuck at 1. Seed 3 was not run again. The bench time is sign-off's simulation total, and
+catches the gate's enable term stuck at 1. Seed 3, run again after the change, gives 27 of 30 and 15 of 20 with the
+same eight survivors as listed above. The bench time is sign-off's simulation total, and
 most of its change is run-to-run variation outside the abort run.

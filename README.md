@@ -86,8 +86,8 @@ earlier layout (`runs/05_static_drop.rst`), over the limit.
   - The order of a reply against an abort with 16 outbound words waiting, which the bench now checks, follows the
     formatter's credit timing behind its clock gate, so a later change there must change the interface note with it.
   - The zero-overflow margin of 1.0's global routing stays thin, as at 1.0; the ECO's incremental route reported none.
-- Not checked: the macros' timing and power come from typical-only Liberty. The seed 3 mutant draw was not run again after
-  the bench change.
+- Not checked: the macros' timing and power come from typical-only Liberty. The survivors' reasons rest on reading the
+  RTL, not on proofs; the seed 3 draw still leaves the eight listed in `runs/08_mutant_survivors.rst`.
 
 ## Release 1.0
 
