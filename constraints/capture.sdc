@@ -17,7 +17,7 @@ source [file join [file dirname [info script]] crossings.sdc]
 # scan_en is low in this mode, so the chains carry no data: scan_in reaches only the unselected scan
 # input of each chain's first flop, in either clock domain, and nothing samples scan_out. Both are
 # bounded like the static test pin, one clk_smp period, with no hold check.
-set_max_delay 888 -from [get_ports {scan_in[*]}]
+set_max_delay $smp_port_bound -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 888 -to [get_ports {scan_out[*]}]
+set_max_delay $smp_port_bound -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -1,8 +1,9 @@
 # CLOCKS
-create_clock -name clk_smp -period 888.889 [get_ports clk_smp]
+source [file join [file dirname [info script]] grade.sdc]
+create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
 create_clock -name clk_fab -period 1000 [get_ports clk_fab]
 
-set_clock_uncertainty -setup 26.667 [get_clocks clk_smp]
+set_clock_uncertainty -setup $smp_setup_uncertainty [get_clocks clk_smp]
 set_clock_uncertainty -setup 30 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks {clk_smp clk_fab}]
 
@@ -46,5 +47,5 @@ set_output_delay {*}$link_outside -min 0 [get_ports {out_data[*] out_valid}]
 # STATIC TEST PIN
 # The tester sets test_domain before shift and holds it through the pattern. It reaches only the
 # controllers' trigger logic, and is bounded to one clk_smp period with no hold check.
-set_max_delay 888 -from [get_ports test_domain]
+set_max_delay $smp_port_bound -from [get_ports test_domain]
 set_false_path -hold -from [get_ports test_domain]

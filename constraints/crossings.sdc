@@ -2,7 +2,7 @@
 # synchronizer stage within half a period of each other, so a sample sees at most one bit change,
 # and a FIFO word settles well before the pointer that announces it leaves the second stage.
 # Each such path is asynchronous, so its hold check is false.
-set crossing_bound 444
+source [file join [file dirname [info script]] grade.sdc]
 
 # INBOUND FIFO, CLK_FAB TO CLK_SMP
 # Gray write pointer into its clk_smp synchronizer
