@@ -1,6 +1,6 @@
 # ECO SYNTHESIS
 # The patched copy is synthesized by the same script as the release, with its own files.
-$(ECO_SYNTH): $(ECO_DIR)/design.json $(wildcard constraints/*.sdc) tools/synth.tcl
+$(ECO_SYNTH): $(ECO_DIR)/design.json $(CONSTRAINT_FILES) tools/synth.tcl
 	@mkdir -p $(ECO_SYNTH_DIR)
 	SYNTH_TOP=$(DESIGN_TOP) SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SYNTH_SDC) \
 	  SYNTH_FILES="$(ECO_RTL_FILES)" $(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \

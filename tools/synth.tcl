@@ -36,7 +36,8 @@ link_design $top
 # The clock cells that the RTL places stay as written.
 set_dont_touch [get_cells {*u_icg *u_mux.u_mux *u_mux.u_select_inv}]
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# A speed grade's constraints source the shared files one folder up.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize [file dirname $::env(SYNTH_SDC)]/..] $::env(SYNTH_SDC)
 set_layout_estimate -figures {leak_price 0.3}
 
 # SYNTHESIS

@@ -6,20 +6,21 @@ POPPY = poppy
 EQCHECK = eqcheck
 
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SYNTH_DESIGN))
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # SYNTHESIS
-SYNTH_DIR = build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_THREADS = 4
-SYNTH_SDC = constraints/$(DESIGN_TOP).sdc
+SYNTH_SDC ?= constraints/$(DESIGN_TOP).sdc
 SYNTH_NETLIST_FILES = $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 .PHONY: synth equiv-synth equiv-layout
 
 synth: $(SYNTH_NETLIST_FILES)
 
-$(SYNTH_NETLIST_FILES): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl design.json
+$(SYNTH_NETLIST_FILES): $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl $(SYNTH_DESIGN)
 	@mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(DESIGN_TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SYNTH_SDC) \
 	  SYNTH_FILES="$(RTL_FILES)" $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -40,10 +41,10 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(EQUIV_LIBS))))
-EQUIV_DIR = build/equiv
+EQUIV_DIR ?= build/equiv
 # Both proofs take seconds, so a search that runs ten minutes has no answer coming.
 EQUIV_WALL_S = 600
-LAYOUT_NETLIST ?= build/flow/4_place.v
+LAYOUT_NETLIST ?= $(RESULTS_DIR)/4_place.v
 
 # Writes the job from tools/equiv.yaml.in into folder $(1) and runs it.
 define equiv_job
