@@ -1,3 +1,10 @@
+# A speed grade's settings (GRADE=1200 reads flow/g1200.mk) come first, so that they hold over
+# the defaults below and in the included files.
+GRADE ?=
+CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*/*.sdc)
+ifneq ($(GRADE),)
+include flow/g$(GRADE).mk
+endif
 -include tools/tools.mk
 include flow/config.mk
 
@@ -7,9 +14,12 @@ endif
 
 export RESULTS_DIR = build/flow
 export SYNTH_NETLIST_FILES ?= $(or $(SYNTH_OUT),build/synth)/netlist.v
-FLOW_SDC ?= constraints/$(DESIGN_NAME).sdc
+FLOW_SDC ?= $(CONSTRAINTS_DIR)/$(DESIGN_NAME).sdc
 MODES = func shift capture
-MODE_SDC = constraints/$(1).sdc
+MODE_SDC = $(CONSTRAINTS_DIR)/$(1).sdc
+# The configuration and design description that sign-off and the own checks judge this build by.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+DESIGN_FILE ?= design.json
 STAMPS = $(RESULTS_DIR)/stamps
 LOGS = $(RESULTS_DIR)/logs
 
@@ -40,25 +50,25 @@ PLACE_VARS = $(PLATFORM_VARS) PLACE_DENSITY PLACE_ROUTE_TARGET MIN_ROUTING_LAYER
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST_FILES) flow/lib.tcl flow/floorplan.tcl,$(FLOOR_VARS)))
 $(eval $(call stamp,scan,$(RESULTS_DIR)/1_floorplan.odb flow/lib.tcl flow/scan.tcl,$(PLATFORM_VARS)))
 $(eval $(call stamp,power,$(RESULTS_DIR)/2_scan.odb flow/lib.tcl flow/power.tcl,$(PLATFORM_VARS)))
-$(eval $(call stamp,place,$(RESULTS_DIR)/3_power.odb $(FLOW_SDC) flow/lib.tcl flow/place.tcl flow/scan_stitch.tcl,$(PLACE_VARS)))
+$(eval $(call stamp,place,$(RESULTS_DIR)/3_power.odb $(CONSTRAINT_FILES) flow/lib.tcl flow/place.tcl flow/scan_stitch.tcl,$(PLACE_VARS)))
 $(eval $(call stamp,def,$(RESULTS_DIR)/4_place.odb flow/write_def.tcl,$(PLATFORM_VARS) TAP_CELL_NAME))
-$(foreach m,$(MODES),$(eval $(call stamp,timing_$(m),$(RESULTS_DIR)/4_place.odb $(call MODE_SDC,$(m)) flow/lib.tcl flow/timing.tcl,$(PLATFORM_VARS))))
+$(foreach m,$(MODES),$(eval $(call stamp,timing_$(m),$(RESULTS_DIR)/4_place.odb $(CONSTRAINT_FILES) flow/lib.tcl flow/timing.tcl flow/group_timing.tcl,$(PLATFORM_VARS))))
 
 CORNER_VARS = $(PLACE_VARS) CORNERS FAST_LIB_FILES CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS SET_RC_TCL SHIFT_SDC_FILE
-CTS_VARS = $(CORNER_VARS) MACRO_PLACE_HALO PORT_BUFFER CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS \
+CTS_VARS = $(CORNER_VARS) MACRO_PLACE_HALO PORT_BUFFER CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_CONTROLLER_CENTRE \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_VARS = $(CORNER_VARS) SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENT FILL_CELLS
 BACK_END_TCL = flow/lib.tcl flow/corners.tcl
 
-$(eval $(call stamp,cts,$(RESULTS_DIR)/4_place.odb $(wildcard constraints/*.sdc) $(BACK_END_TCL) flow/clock_report.tcl flow/cts.tcl,$(CTS_VARS)))
-$(eval $(call stamp,route,$(RESULTS_DIR)/5_cts.odb $(wildcard constraints/*.sdc) $(BACK_END_TCL) flow/route.tcl,$(ROUTE_VARS)))
+$(eval $(call stamp,cts,$(RESULTS_DIR)/4_place.odb $(CONSTRAINT_FILES) $(BACK_END_TCL) flow/clock_report.tcl flow/cts.tcl,$(CTS_VARS)))
+$(eval $(call stamp,route,$(RESULTS_DIR)/5_cts.odb $(CONSTRAINT_FILES) $(BACK_END_TCL) flow/route.tcl,$(ROUTE_VARS)))
 
 # The ECO stage runs only when ECO_ENDPOINTS names a file of endpoints; the
 # final stage then takes its database in place of the routed one.
 ECO_ENDPOINTS ?=
 ECO_SPEF_DIR ?= build/signoff/$(DESIGN_NAME)/parasitics
 ROUTED_ODB = $(RESULTS_DIR)/$(if $(ECO_ENDPOINTS),5_eco,5_route).odb
-$(eval $(call stamp,eco,$(RESULTS_DIR)/5_route.odb $(ECO_ENDPOINTS) $(wildcard constraints/*.sdc) $(BACK_END_TCL) flow/eco.tcl,$(ROUTE_VARS) RCX_RULES ECO_SPEF_DIR ECO_SPEF_FILES ECO_HOLD_CELL))
+$(eval $(call stamp,eco,$(RESULTS_DIR)/5_route.odb $(ECO_ENDPOINTS) $(CONSTRAINT_FILES) $(BACK_END_TCL) flow/eco.tcl,$(ROUTE_VARS) RCX_RULES ECO_SPEF_DIR ECO_SPEF_FILES ECO_HOLD_CELL))
 $(eval $(call stamp,final,$(ROUTED_ODB) $(BACK_END_TCL) flow/finish.tcl,$(CORNER_VARS)))
 
 # STAGES
@@ -84,7 +94,7 @@ $(RESULTS_DIR)/4_place.def $(RESULTS_DIR)/4_place.v &: $(STAMPS)/def.sha256
 
 $(RESULTS_DIR)/timing_%.rpt: $(STAMPS)/timing_%.sha256
 	SDC_FILE=$(call MODE_SDC,$*) MODE=$* $(PNR) -exit flow/timing.tcl > $(LOGS)/timing_$*.log 2>&1 || { tail -20 $(LOGS)/timing_$*.log; exit 1; }
-	@grep -h '^MODE' $@
+	@grep -h '^MODE\|^GROUP' $@
 
 $(RESULTS_DIR)/5_cts.odb: $(STAMPS)/cts.sha256
 	SDC_FILE=$(FLOW_SDC) $(PNR) -exit flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
@@ -134,12 +144,15 @@ VIEW_SDC_DIR = $(HANDOFF_DIR)/undriven
 HANDOFF = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME).,lef v slow.lib fast.lib slow.spef fast.spef) \
   $(foreach m,$(MODES),$(HANDOFF_DIR)/$(m).sdc) $(RESULTS_DIR)/pin_table.csv
 
-$(VIEW_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc)
-	@mkdir -p $(@D)
-	for file in constraints/*.sdc; do sed '/^set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+VIEW_FUNC_SDC = $(VIEW_SDC_DIR)/$(call MODE_SDC,func)
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib $(HANDOFF_DIR)/$(DESIGN_NAME).%.spef &: $(RESULTS_DIR)/6_final.odb $(VIEW_SDC_DIR)/func.sdc flow/views.tcl
-	VIEW_CORNER=$* SDC_FILE=$(VIEW_SDC_DIR)/func.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+$(VIEW_FUNC_SDC): $(CONSTRAINT_FILES)
+	for file in $(CONSTRAINT_FILES); do \
+	  mkdir -p $(VIEW_SDC_DIR)/$$(dirname $$file) && sed '/^set_driving_cell/d' $$file > $(VIEW_SDC_DIR)/$$file || exit 1; \
+	done
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib $(HANDOFF_DIR)/$(DESIGN_NAME).%.spef &: $(RESULTS_DIR)/6_final.odb $(VIEW_FUNC_SDC) flow/views.tcl
+	VIEW_CORNER=$* SDC_FILE=$(VIEW_FUNC_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(PNR) -exit flow/views.tcl > $(LOGS)/view_$*.log 2>&1 || { tail -20 $(LOGS)/view_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/%.sdc: $(RESULTS_DIR)/6_final.odb $(call MODE_SDC,%) flow/mode_sdc.tcl
@@ -192,7 +205,7 @@ check-floorplan: $(RESULTS_DIR)/4_place.def
 	done
 
 early: $(RESULTS_DIR)/4_place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def
 
 image: $(RESULTS_DIR)/4_place.png
 
@@ -200,6 +213,11 @@ $(RESULTS_DIR)/4_place.png: $(RESULTS_DIR)/4_place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ DEF_FILE=$< $(OPENROAD) -exit flow/image.tcl > $(LOGS)/image.log 2>&1
 
 test: check-floorplan early
+
+# Runs a script of one's own in the layout tool with the flow's settings, to look into a stage.
+.PHONY: inspect
+inspect:
+	$(PNR) -exit $(SCRIPT)
 
 # SIGN-OFF
 
@@ -257,7 +275,7 @@ $(ECO_EDITS): $(ECO_CHANGED) $(ECO_SYNTH) $(BASE_SYNTH) $(BASE_RESULTS)/6_final.
 
 ECO_START_SPEF = $(foreach c,$(CORNERS),$(BASE_RESULTS)/handoff/$(DESIGN_NAME).$(c).spef)
 
-$(eval $(call stamp,eco_function,$(BASE_RESULTS)/6_final.odb $(ECO_START_SPEF) $(ECO_EDITS) $(wildcard constraints/*.sdc) $(BACK_END_TCL) flow/eco_function.tcl,$(ROUTE_VARS),$(ECO_STAMPS)))
+$(eval $(call stamp,eco_function,$(BASE_RESULTS)/6_final.odb $(ECO_START_SPEF) $(ECO_EDITS) $(CONSTRAINT_FILES) $(BACK_END_TCL) flow/eco_function.tcl,$(ROUTE_VARS),$(ECO_STAMPS)))
 
 $(ECO_ODB): $(ECO_STAMPS)/eco_function.sha256
 	@mkdir -p $(ECO_FLOW)/logs
@@ -276,12 +294,14 @@ eco-layout: $(ECO_ODB)
 
 # The final database, GDS and hand-off views of 1.1 come from the same rules
 # as those of 1.0, in the folder of 1.1.
+ECO_JUDGED_BY = SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_eco.toml DESIGN_FILE=$(ECO_DIR)/design.json
+
 eco-release: $(ECO_ODB)
-	$(MAKE) RESULTS_DIR=$(ECO_FLOW) ROUTED_ODB=$(ECO_ODB) gds handoff
+	$(MAKE) RESULTS_DIR=$(ECO_FLOW) ROUTED_ODB=$(ECO_ODB) $(ECO_JUDGED_BY) gds handoff
 
 eco-own-checks: eco-release
 	$(MAKE) own-checks RESULTS_DIR=$(ECO_FLOW) ROUTED_ODB=$(ECO_ODB) OWN_CHECKS_DIR=$(ECO_DIR)/checks \
-	  OWN_SYNTH=$(ECO_SYNTH) OWN_RTL_FILES="$(ECO_RTL_FILES)" \
+	  $(ECO_JUDGED_BY) OWN_SYNTH=$(ECO_SYNTH) OWN_RTL_FILES="$(ECO_RTL_FILES)" \
 	  OWN_START_ODB=$(BASE_RESULTS)/2_scan.odb OWN_CHAINS=$(BASE_RESULTS)/4_place_chains.txt
 
 eco-model: $(ECO_DIR)/design.json
@@ -293,6 +313,25 @@ eco-model: $(ECO_DIR)/design.json
 own-checks: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds
 
 include scripts/checks.mk
+
+# RELEASE 1.2: THE 1.2 GHZ GRADE
+# Release 1.1's sources laid out anew at clk_smp 1.2 GHz by the same flow, with the settings of
+# flow/g1200.mk in build/g1200. g1200-TARGET makes TARGET for the grade once the 1.1 sources are in
+# place (g1200-gds, g1200-handoff, g1200-own-checks, g1200-early and so on).
+G1200_PERIOD_NS = 0.833333
+
+.PHONY: g1200-release
+
+g1200-%: $(ECO_DIR)/design.json
+	$(MAKE) --no-print-directory GRADE=1200 $*
+
+ifneq ($(GRADE),)
+$(DESIGN_FILE): $(SYNTH_DESIGN) scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $< --period-ns $(G$(GRADE)_PERIOD_NS) --sdc $(FLOW_SDC) --output $@
+
+grade-design: $(DESIGN_FILE)
+endif
 
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off command's lock, design, bench, mutant and coverage checks
@@ -325,4 +364,4 @@ ci-eco: $(ECO_DIR)/design.json
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci-eco
 
 ci-early: $(RESULTS_DIR)/4_place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/4_place.def -j 8 --out build/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def -j 8 --out build/signoff/ci-early$(GRADE)

@@ -44,8 +44,10 @@ export FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
 
 # Buffer beside each port that switches.
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
-# Shift mode's constraints, timed with the flow's from the clock tree on.
-export SHIFT_SDC_FILE = constraints/shift.sdc
+# The folder of the mode constraints (a speed grade has its own), and shift mode's constraints,
+# timed with the flow's from the clock tree on.
+CONSTRAINTS_DIR ?= constraints
+export SHIFT_SDC_FILE = $(CONSTRAINTS_DIR)/shift.sdc
 
 # CLOCK TREE
 # Every clock-tree cell is SLVT. Clock wires are estimated on M5, the
@@ -57,6 +59,8 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 24
+# Domains whose controller moves to the middle of its clock pins (none at this grade).
+export CLOCK_CONTROLLER_CENTRE =
 export CTS_CLUSTER_DIAMETER = 40
 # Skew bound of the tree itself, in ps, below the 80 ps of the specification
 # to leave room for the macro pins and routing.

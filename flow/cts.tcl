@@ -65,6 +65,44 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# CONTROLLER PLACE
+
+# The placer leaves a controller's gate and multiplexer beside its clock pin
+# in the die's corner, so the trunk spans the die. Where a build names the
+# domain in CLOCK_CONTROLLER_CENTRE, both move to the middle of the
+# domain's clock pins, one unit gate down, and the wire from the pin becomes
+# the root's, ahead of the controller.
+foreach domain $::env(CLOCK_CONTROLLER_CENTRE) {
+  set mux [$block findInst u_clkctl_$domain.u_mux.u_mux]
+  set xs {}
+  set ys {}
+  set nets [list [[$mux findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+      } elseif {[$master isBlock] || [is_register $master]} {
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  foreach name [list u_clkctl_$domain.u_gate.u_icg u_clkctl_$domain.u_mux.u_mux u_clkctl_$domain.u_mux.u_select_inv] {
+    [$block findInst $name] setLocation $x $y
+  }
+  puts [format "controller of clk_%s moved to (%.1f, %.1f) um, the middle of %d clock pins" \
+    $domain [microns $x] [microns $y] [llength $xs]]
+  detailed_placement
+}
+
 # MACRO CLOCK PINS
 
 # The tree builder gives macros a tree of their own, clocked well ahead of

@@ -1,15 +1,5 @@
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
+# Each configuration names its own mode constraints, since a speed grade has its own.
 
 # In shift the tester drives and samples every pin on scan_clk. The functional pins keep their
 # budgets there. The scan pins' budget is ours, a fifth of the scan period, since the specification

@@ -6,6 +6,19 @@ synth = "build/eco/synth/interleave_cal.v"
 def = "build/eco/flow/6_final.def"
 gds = "build/eco/flow/6_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # HAND-OFF
 [[rebuilt]]
 committed = "doc/pin_table.csv"
