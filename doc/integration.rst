@@ -51,8 +51,9 @@ The corrector and the fabric link reach the east quarter of the south edge, whic
 Clocks
 ------
 
-- ``clk_smp`` comes from the converter at a twelfth of the sample rate, 1.125 GHz. ``clk_fab`` comes from the chip PLL at
-  1.0 GHz, asynchronous to ``clk_smp``. ``scan_clk`` comes from the tester at 100 MHz and is used only in shift.
+- ``clk_smp`` comes from the converter at a twelfth of the sample rate, 1.125 GHz, or 1.2 GHz in the speed grade of release
+  1.2 (see `Views`_). ``clk_fab`` comes from the chip PLL at 1.0 GHz, asynchronous to ``clk_smp``. ``scan_clk`` comes from
+  the tester at 100 MHz and is used only in shift.
 - Each fast clock goes through the block's own clock controller, so the chip's test controller needs no per-block gating.
   In capture, drop ``scan_en`` with ``scan_clk`` low and ``test_domain`` set to the domain to be tested. The block then gives
   exactly one launch and one capture pulse in that domain.
@@ -90,8 +91,8 @@ rst_smp_n, rst_fab_n           async      asynchronous, low for at least 16 ns w
   constraints times its edges. The chip must time it in shift against ``scan_clk``, as the layout's own constraints do with
   2000 ps, and drop it only while ``scan_clk`` is low. Each controller synchronizes the falling edge into its own clock.
 - Both reset pins are asynchronous. Inside, each enters only the first stages of the reset synchronizers, on a path bounded
-  at 444 ps with no hold check, so the chip should constrain them as asynchronous inputs and hold each low for the minimum
-  length. In shift and capture the tester holds both high.
+  at half the clk_smp period (444 ps, or 416 ps at 1.2 GHz) with no hold check, so the chip should constrain them as
+  asynchronous inputs and hold each low for the minimum length. In shift and capture the tester holds both high.
 
 Resets
 ------
@@ -116,59 +117,70 @@ Timing exceptions
 Every exception of the hand-off constraints is in the table below, with the reason that the constraints give for it.
 ``make exception-table`` reads the constraints that ``make handoff`` writes for each mode and fails if they hold an exception
 that the table lacks, or the table a row that they lack. Object names are written as the hand-off files give them, with an
-index that varies shown as ``*``. Every bound on a path between the clocks is half the clk_smp period.
+index that varies shown as ``*``. Every bound on a path between the clocks is half the clk_smp period, and every bound on a
+test port is one period, both in whole ps, so each speed grade has a column of bounds of its own. The check compares the
+column of the clk_smp frequency in the sign-off configuration of the build that it reads.
 
 .. list-table:: Timing exceptions of the hand-off constraints
    :header-rows: 1
-   :widths: 10 22 30 8 30
+   :widths: 10 20 28 8 8 26
 
    * - Modes
      - Command
      - Objects
-     - Bound
+     - Bound at 1.125 GHz
+     - Bound at 1.2 GHz
      - Reason
    * - func, capture
      - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
      - from ``u_fifo_in.wr_gray[*]`` to ``u_fifo_in.u_sync_wr_gray.stage[0][*]``
      - 444 ps
+     - 416 ps
      - Inbound write pointer into its clk_smp synchronizer. The Gray bits reach the first stage within half a period of each
        other, so a sample sees at most one bit change. The path is asynchronous, so hold is false.
    * - func, capture
      - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
      - from ``u_fifo_in.rd_gray[*]`` to ``u_fifo_in.u_sync_rd_gray.stage[0][*]``
      - 444 ps
+     - 416 ps
      - Inbound read pointer into its clk_fab synchronizer, bounded as the write pointer.
    * - func, capture
      - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
      - from ``u_fifo_in.words[*][*]`` to clock ``clk_smp``
      - 444 ps
+     - 416 ps
      - Inbound words, which clk_smp reads only after the synchronized write pointer has passed them. A word settles well before
        the pointer that announces it leaves the second stage.
    * - func, capture
      - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
      - from ``u_fifo_out.wr_gray[*]`` to ``u_fifo_out.u_sync_wr_gray.stage[0][*]``
      - 444 ps
+     - 416 ps
      - Outbound write pointer into its clk_fab synchronizer, bounded as the inbound pointers.
    * - func, capture
      - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
      - from ``u_fifo_out.rd_gray[*]`` to ``u_fifo_out.u_sync_rd_gray.stage[0][*]``
      - 444 ps
+     - 416 ps
      - Outbound read pointer into its clk_smp synchronizer, bounded as the inbound pointers.
    * - func, capture
      - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
      - from ``u_fifo_out.words[*][*]`` to clock ``clk_fab``
      - 444 ps
+     - 416 ps
      - Outbound words, which clk_fab reads only after the synchronized write pointer has passed them.
    * - func, capture
      - ``set_max_delay``, ``set_false_path -hold``
      - from ``rst_fab_n``, ``rst_smp_n`` to ``u_rst_fab.u_sync_pins.stage[0][*]``, ``u_rst_smp.u_sync_pins.stage[0][*]``
      - 444 ps
+     - 416 ps
      - Both reset pins are asynchronous and enter only the first synchronizer stages. The bound keeps the edge counts of the
        reset specification, since a falling pin is sampled at the next edge.
    * - func, capture
      - ``set_max_delay``, ``set_false_path -hold``
      - from ``scan_in[*]``, ``test_domain``
      - 888 ps
+     - 833 ps
      - With ``scan_en`` low, ``scan_in`` reaches only the unselected scan input of each chain's first flop. ``test_domain`` is
        set before shift and held, and reaches only the controllers' trigger logic. Both are bounded to one clk_smp period
        with no hold check.
@@ -176,40 +188,48 @@ index that varies shown as ``*``. Every bound on a path between the clocks is ha
      - ``set_max_delay``, ``set_false_path -hold``
      - to ``scan_out[*]``
      - 888 ps
+     - 833 ps
      - Nothing samples ``scan_out`` outside shift, so it is bounded to one clk_smp period with no hold check.
    * - shift
      - ``set_max_delay``, ``set_false_path -hold``
      - from ``test_domain``
      - 888 ps
+     - 833 ps
      - ``test_domain`` is static through the pattern and is bounded as in the other modes.
    * - func
      - ``set_case_analysis``
      - ``test_mode``
+     - constant 0
      - constant 0
      - Functional mode.
    * - shift, capture
      - ``set_case_analysis``
      - ``test_mode``
      - constant 1
+     - constant 1
      - Both test modes hold test mode high.
    * - func, capture
      - ``set_case_analysis``
      - ``scan_en``
+     - constant 0
      - constant 0
      - The scan enable is low outside shift.
    * - shift
      - ``set_case_analysis``
      - ``scan_en``
      - constant 1
+     - constant 1
      - Shift holds the scan enable high.
    * - shift, capture
      - ``set_case_analysis``
      - ``rst_fab_n``
      - constant 1
+     - constant 1
      - The tester holds both reset pins high through shift and capture, so the test-mode reset bypass stays idle.
    * - shift, capture
      - ``set_case_analysis``
      - ``rst_smp_n``
+     - constant 1
      - constant 1
      - As for ``rst_fab_n``.
 
@@ -218,8 +238,8 @@ link FIFOs' alone, and capture keeps their functional bounds, because sign-off w
 
 The layout's own constraints, which serve placement, clock tree and routing with every mode at once, hold three more
 exceptions that are not handed off: scan_clk is physically exclusive with both fast clocks behind the controllers'
-multiplexers, ``scan_en`` is bounded at 444 ps into the controllers' synchronizers with no hold check, and ``test_mode`` is a
-false path.
+multiplexers, ``scan_en`` is bounded at half the clk_smp period into the controllers' synchronizers with no hold check, and
+``test_mode`` is a false path.
 
 Power
 -----
@@ -237,10 +257,26 @@ plus 5.0 mW. A chip that adds its own drop must share the limit between the leve
 Views
 -----
 
-``make gds handoff`` writes the views, the GDS into ``build/flow`` and the rest into ``build/flow/handoff``. The Liberty and
-SPEF of each corner come from a session of their own with only that corner loaded, so every arc carries that corner's delays
-alone. The SRAM macros have only a typical Liberty view, so every figure that rests on them, the block's own Liberty
-included, is an estimate with a 10% derate.
+``make gds handoff`` writes the views, the GDS into ``build/flow`` and the rest into ``build/flow/handoff``. Each release
+has views of its own, judged by its own sign-off configuration:
+
+======= ========= ================================ ============================ ==========================
+Release clk_smp   Written by                       Views                        Committed pin table
+======= ========= ================================ ============================ ==========================
+1.0     1.125 GHz ``make gds handoff``             ``build/flow/handoff``       ``doc/pin_table.csv``
+1.1     1.125 GHz ``make eco-release``             ``build/eco/flow/handoff``   ``doc/pin_table.csv``
+1.2     1.2 GHz   ``make g1200-gds g1200-handoff`` ``build/g1200/flow/handoff`` ``doc/pin_table_1200.csv``
+======= ========= ================================ ============================ ==========================
+
+Release 1.2 is the 1.2 GHz speed grade, the sources of 1.1 laid out again with clk_smp at 833.333 ps in the outline and pin
+places of 1.0. Its constraints, Liberty and SPEF hold only for that grade, and its GDS lies in ``build/g1200/flow``. Its pin
+table must equal 1.0's in every port's direction, edge, layer, centre and width, and differ only in the clk_smp period, which
+``make g1200-pin-table-grade`` checks. The rest of this section describes the views of 1.0, and those of the other releases
+are written and checked the same way.
+
+The Liberty and SPEF of each corner come from a session of their own with only that corner loaded, so every arc carries that
+corner's delays alone. The SRAM macros have only a typical Liberty view, so every figure that rests on them, the block's own
+Liberty included, is an estimate with a 10% derate.
 
 - GDS (``build/flow/6_final.gds``): the final DEF merged with the kit's cell layouts. The macros have no layout in the kit and
   stream as empty cells. Sign-off checks it: ``drc`` (the GDS is the database's, and the kit's deck finds nothing) and
@@ -279,14 +315,14 @@ pin. We compare every arc at an index point of its table, where no interpolation
 - The earliest and latest clock tree arcs are the earliest and latest arrival of the clock at any register or macro, at
   zero slew on the clock pin.
 
-We judge every arc by the side on which it errs. A setup or hold arc, or a latest clock-to-output or clock tree arrival,
-that is below the layout's hides a miss from the chip's timing, and so does an earliest arrival that is above it. On that
-side an arc may differ from the layout only by the view's rounding to 0.01 ps (the port timing table has 0.001 ps). On the
-other side the arc is pessimistic and costs the chip team margin, which we allow up to 2% of the period of the arc's clock:
-17.8 ps for clk_smp, 20 ps for clk_fab and 200 ps for scan_clk. That is how far the sign-off command lets a recorded slack
-move, so a view that wastes more than that is flagged. The minimum period and pulse width of the clock pins come from the
-registers' own checks and are not compared. Every port of the view must have its arcs in the layout, and every port that the
-layout times must have its arcs in the view.
+We judge every arc by the side on which it errs. A setup or hold arc, or a latest clock-to-output or clock tree arrival, that
+is below the layout's hides a miss from the chip's timing, and so does an earliest arrival that is above it. On that side an
+arc may differ from the layout only by the view's rounding to 0.01 ps (the port timing table has 0.001 ps). On the other side
+the arc is pessimistic and costs the chip team margin, which we allow up to 2% of the period of the arc's clock: 17.8 ps for
+clk_smp (16.7 ps at 1.2 GHz), 20 ps for clk_fab and 200 ps for scan_clk. That is how far the sign-off command lets a recorded
+slack move, so a view that wastes more than that is flagged. The minimum period and pulse width of the clock pins come from
+the registers' own checks and are not compared. Every port of the view must have its arcs in the layout, and every port that
+the layout times must have its arcs in the view.
 
 A Liberty arc cannot hold a false path or a maximum delay. The functional constraints put such exceptions on ``rst_smp_n``,
 ``rst_fab_n``, ``scan_in``, ``scan_out`` and ``test_domain``, so the check prints the arcs of these ports as notes and does
@@ -336,7 +372,8 @@ Pin table
 ``make doc-pins`` writes this table from the final DEF. Each port's clock comes from the port table of "Interface of the
 interleave calibrator", section Ports, and its budget from the port budgets of the sign-off configuration, in functional mode
 for the fast clocks and in shift for scan_clk. Width is the pin's extent along its edge, and x and y are its centre. Supply
-pins are left out (see `Power`_).
+pins are left out (see `Power`_). For the 1.2 GHz grade ``make g1200-doc-pins`` writes ``doc/pin_table_1200.csv``, which
+differs from this table only in the clk_smp row's period of 833.333 ps.
 
 .. csv-table:: Pins of the final layout
    :file: pin_table.csv

@@ -8,7 +8,6 @@ import sys
 import gate_sim
 
 DOMAINS = ("smp", "fab")
-PERIOD_PS = {"smp": 888.889, "fab": 1000.0}
 SCAN_HIGH_PS = 5000.0
 SHIFT_PULSES = 3
 TOLERANCE_PS = 2.0
@@ -73,7 +72,7 @@ def pulses(events, start, end):
     return found, unknown
 
 
-def judge_phase(kind, domain, start, end, edges):
+def judge_phase(kind, domain, start, end, edges, periods):
     failures = []
     for probe, events in sorted(edges.items()):
         probe_domain = probe.split("_")[0]
@@ -83,7 +82,7 @@ def judge_phase(kind, domain, start, end, edges):
         if kind == "shift":
             expected, high = SHIFT_PULSES, SCAN_HIGH_PS
         elif probe_domain == DOMAINS[domain]:
-            expected, high = 2, PERIOD_PS[probe_domain] / 2
+            expected, high = 2, periods[probe_domain] / 2
         else:
             expected, high = 0, 0.0
         widths = [None if fall is None else fall - rise for rise, fall in found]
@@ -94,17 +93,19 @@ def judge_phase(kind, domain, start, end, edges):
             failures.append(f"{probe} pulse widths {widths[:6]}{' ...' if len(widths) > 6 else ''} ps, not {high:.1f}")
         if kind == "capture" and expected == 2 and len(found) == 2:
             gap = found[1][0] - found[0][0]
-            if abs(gap - PERIOD_PS[probe_domain]) > TOLERANCE_PS:
-                failures.append(f"{probe} launch and capture {gap} ps apart, not one period")
+            if abs(gap - periods[probe_domain]) > TOLERANCE_PS:
+                failures.append(f"{probe} launch and capture {gap} ps apart, not one period ({periods[probe_domain]:g})")
     return failures
 
 
 def main():
     parser = argparse.ArgumentParser(description="Simulates both clock controllers of a netlist through shift, capture and shift.")
+    parser.add_argument("--design", required=True, help="design description with the clock periods of the build")
     gate_sim.add_arguments(parser)
     arguments = parser.parse_args()
 
     try:
+        periods = gate_sim.clock_periods(arguments.design)
         netlist, models = gate_sim.prepare(arguments)
         write_probes(netlist, os.path.join(arguments.work, "clock_probes.svh"))
     except (OSError, ValueError, gate_sim.SetupError) as error:
@@ -113,10 +114,11 @@ def main():
 
     # SIMULATION
     status, log = gate_sim.simulate(arguments, "clock_controller_tb",
-                                    [f"+incdir+{arguments.work}", models, *arguments.model, netlist, arguments.bench])
+                                    [f"+incdir+{arguments.work}", models, *arguments.model, netlist, arguments.bench],
+                                    gate_sim.period_plusargs(periods))
 
     # RESULTS
-    failures = []
+    failures = gate_sim.period_failures(log, periods)
     if status != 0:
         failures.append(f"simulation: exit {status} (124 is the time limit), see {log}")
     edges = {f"{domain}_{kind}": [] for domain in DOMAINS for kind in ("root", "leaf")}
@@ -134,7 +136,7 @@ def main():
     for index in range(len(phases) - 1):
         kind, domain, start = phases[index]
         end = phases[index + 1][2]
-        problems = judge_phase(kind, domain, start, end, edges)
+        problems = judge_phase(kind, domain, start, end, edges, periods)
         name = f"{kind} {start} to {end} ps" + (f" test_domain {domain}" if kind == "capture" else "")
         if kind == "capture":
             captures[domain] += 1

@@ -4,12 +4,15 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_case_analysis",
               "set_clock_groups", "set_disable_timing")
 MODE_ORDER = ["func", "shift", "capture"]
 TABLE_TITLE = "Timing exceptions"
-COLUMNS = ["Modes", "Command", "Objects", "Bound", "Reason"]
+COLUMNS = ["Modes", "Command", "Objects", "Reason"]
+BOUND_COLUMN = re.compile(r"Bound at (\d+(?:\.\d+)?) GHz")
+GRADE_CLOCK = "clk_smp"
 OBJECT = re.compile(r"get_(cells|ports|pins|nets|clocks)\s+(?:\{([^}]*)\}|([^\s\]]+))")
 KIND_WORDS = {"cells": "", "ports": "", "pins": "pin ", "nets": "net ", "clocks": "clock "}
 
@@ -134,14 +137,15 @@ def plain(text):
     return " ".join(text.replace("``", "").split())
 
 
-def read_document_table(path):
-    """Returns the rows of the list-table whose title starts with the table title."""
+def read_document_table(path, frequency_ghz):
+    """Returns the rows of the list-table whose title starts with the table title, with the bound
+    of the column of the given clk_smp frequency."""
     lines = open(path).read().splitlines()
     start = next((k for k, line in enumerate(lines)
                   if re.match(rf"\.\. list-table:: {TABLE_TITLE}", line)), None)
     if start is None:
         raise ValueError(f"{path}: no list-table titled '{TABLE_TITLE} ...'")
-    rows, cell = [], None
+    rows = []
     for line in lines[start + 1:]:
         if line and not line[0].isspace():
             break
@@ -153,17 +157,40 @@ def read_document_table(path):
         elif stripped and rows and not stripped.startswith(":"):
             rows[-1][-1] += " " + stripped
     rows = [[plain(cell) for cell in row] for row in rows]
-    if not rows or rows[0] != COLUMNS:
-        raise ValueError(f"{path}: the table's header is {rows[0] if rows else 'missing'}, not {COLUMNS}")
-    return rows[1:]
+    header = rows[0] if rows else []
+    bounds = [BOUND_COLUMN.fullmatch(name) for name in header[3:-1]]
+    if header[:3] + header[-1:] != COLUMNS or not bounds or not all(bounds):
+        raise ValueError(f"{path}: the table's header is {header or 'missing'}, not {COLUMNS[:3]}, "
+                         f"one 'Bound at F GHz' for each grade and {COLUMNS[3]}")
+    grades = [float(match.group(1)) for match in bounds]
+    column = next((3 + k for k, grade in enumerate(grades) if abs(grade - frequency_ghz) < 0.001), None)
+    if column is None:
+        raise ValueError(f"{path}: no bound column for {GRADE_CLOCK} at {frequency_ghz:.3f} GHz, only {grades}")
+    # A row of the wrong length stays as its cell count, for the comparison to report.
+    table = [[*row[:3], row[column], row[-1]] if len(row) == len(header) else len(row) for row in rows[1:]]
+    return table, len(header)
 
 
-def compare(document_rows, per_mode):
+def grade_frequency(path):
+    """Returns the clk_smp frequency in GHz that the sign-off configuration or a file it includes gives."""
+    configuration = tomllib.load(open(path, "rb"))
+    included = configuration.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        frequency = grade_frequency(name)
+        if frequency is not None:
+            return frequency
+    for clock in configuration.get("timing", {}).get("clock", []):
+        if GRADE_CLOCK in clock.get("name", []) and "period_ns" in clock:
+            return 1.0 / clock["period_ns"]
+    return None
+
+
+def compare(document_rows, columns, per_mode):
     faults = []
     documented = {mode: set() for mode in per_mode}
     for index, row in enumerate(document_rows, 1):
-        if len(row) != len(COLUMNS):
-            faults.append(f"FAIL row {index}: {len(row)} cells, {len(COLUMNS)} expected")
+        if isinstance(row, int):
+            faults.append(f"FAIL row {index}: {row} cells, {columns} expected")
             continue
         modes, command, objects, bound, reason = row
         if not reason:
@@ -187,27 +214,35 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdc", nargs="+", help="written constraints of a mode, named MODE.sdc")
     parser.add_argument("--doc", help="document whose table must list exactly these exceptions")
+    parser.add_argument("--signoff", help="sign-off configuration of the build, whose clk_smp period picks the "
+                                          "table's bound column")
     arguments = parser.parse_args()
+    if arguments.doc and not arguments.signoff:
+        parser.error("--doc needs --signoff")
 
     try:
         per_mode = constraint_rows(arguments.sdc)
-        document_rows = read_document_table(arguments.doc) if arguments.doc else None
-    except (OSError, ValueError) as error:
+        if arguments.doc:
+            frequency = grade_frequency(arguments.signoff)
+            if frequency is None:
+                raise ValueError(f"{arguments.signoff}: no {GRADE_CLOCK} period in the configuration or its includes")
+            document_rows, columns = read_document_table(arguments.doc, frequency)
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL input: {error}")
         return 1
 
     table = merged(per_mode)
-    if document_rows is None:
+    if not arguments.doc:
         for row in table:
             print(" | ".join(row))
         return 0
 
-    faults = compare(document_rows, per_mode)
+    faults = compare(document_rows, columns, per_mode)
     if faults:
         print("\n".join(faults))
-        print(f"{len(faults)} differences between the table of {arguments.doc} and the constraints")
+        print(f"{len(faults)} differences between the table of {arguments.doc} at {frequency:.3f} GHz and the constraints")
         return 1
-    print(f"{len(table)} rows over {', '.join(per_mode)} agree with {arguments.doc}")
+    print(f"{len(table)} rows over {', '.join(per_mode)} agree with {arguments.doc} at {frequency:.3f} GHz")
     return 0
 
 

@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import shlex
@@ -6,8 +7,49 @@ import subprocess
 import cell_models
 
 
+DOMAIN_CLOCKS = {"smp": "clk_smp", "fab": "clk_fab"}
+PERIOD_LINE = re.compile(r"^PERIOD (\w+) ([\d.]+)$")
+
+
 class SetupError(Exception):
     pass
+
+
+# CLOCK PERIODS
+# The benches run each fast clock at the period of the design description
+# that make passes, and print it back, so a bench at another period fails.
+def clock_periods(design):
+    """Returns {domain: period in ps} of both fast clocks of a design description."""
+    try:
+        clocks = {clock["port"]: clock.get("period_ns") for clock in json.load(open(design))["clocks"]}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise SetupError(f"{design}: {error}")
+    periods = {}
+    for domain, port in DOMAIN_CLOCKS.items():
+        if not clocks.get(port):
+            raise SetupError(f"{design}: no period for {port}")
+        periods[domain] = clocks[port] * 1000.0
+    return periods
+
+
+def period_plusargs(periods):
+    return [f"+{domain}_period_ns={period / 1000.0:.6f}" for domain, period in periods.items()]
+
+
+def period_failures(log, periods):
+    """Returns a failure for each clock whose period the bench did not print back."""
+    found = {}
+    for line in open(log):
+        match = PERIOD_LINE.match(line.strip())
+        if match:
+            found[match.group(1)] = float(match.group(2))
+    failures = []
+    for domain, period in periods.items():
+        if domain not in found:
+            failures.append(f"bench: no clk_{domain} period in {log}")
+        elif abs(found[domain] - period) > 0.01:
+            failures.append(f"bench: clk_{domain} at {found[domain]:g} ps, the design description gives {period:g}")
+    return failures
 
 
 # Each line of an edit file, "INSTANCE PIN NET", moves one cell pin to another

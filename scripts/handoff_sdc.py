@@ -53,6 +53,7 @@ def sign_off_files(path):
 def clock_figures(configurations, design):
     """Returns {mode: {clock: (port, period, setup, hold)}} in ps."""
     ports = {clock["port"]: clock["port"] for clock in design["clocks"]}
+    periods = {clock["port"]: clock.get("period_ns") for clock in design["clocks"]}
     modes = {}
     entries = [clock for configuration in configurations for clock in configuration.get("timing", {}).get("clock", [])]
     if not entries:
@@ -62,6 +63,10 @@ def clock_figures(configurations, design):
         for name in clock["name"]:
             if name not in ports:
                 raise ValueError(f"clock {name} has no port in the design description")
+            # A design description of another release or grade than the configuration's.
+            if periods[name] is not None and abs(periods[name] - clock["period_ns"]) > 1e-6:
+                raise ValueError(f"clock {name}: {periods[name]} ns in the design description, "
+                                 f"{clock['period_ns']} ns in the sign-off configuration")
             for mode in clock["modes"]:
                 modes.setdefault(mode, {})[name] = (ports[name], clock["period_ns"] * PICO, setup * PICO, hold * PICO)
     return modes

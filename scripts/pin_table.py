@@ -314,7 +314,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--interface", default="doc/interface.rst")
-    parser.add_argument("--signoff", default="signoff/interleave_cal.toml")
+    parser.add_argument("--signoff", required=True, help="sign-off configuration of the build, read with the files it includes")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 

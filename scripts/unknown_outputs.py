@@ -23,9 +23,15 @@ def main():
     parser.add_argument("--simulate", required=True, help="command that runs a bench: TOP FILELIST SECONDS PLUSARGS")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seconds", type=int, default=120)
+    parser.add_argument("--design", required=True, help="design description with the clock periods of the build")
     parser.add_argument("rtl", nargs="+")
     arguments = parser.parse_args()
 
+    try:
+        periods = gate_sim.clock_periods(arguments.design)
+    except gate_sim.SetupError as error:
+        print(f"FAIL input: {error}")
+        return 1
     os.makedirs(arguments.work, exist_ok=True)
     models = os.path.join(arguments.work, "cells.v")
     status = cell_models.main_with([*sum((["--liberty", path] for path in arguments.liberty), []),
@@ -34,10 +40,11 @@ def main():
         print("FAIL models: no models of the cells in the RTL")
         return 1
     status, log = gate_sim.simulate(arguments, "unknown_outputs_tb",
-                                    [models, *arguments.model, *arguments.rtl, arguments.bench])
+                                    [models, *arguments.model, *arguments.rtl, arguments.bench],
+                                    gate_sim.period_plusargs(periods))
 
     # RESULTS
-    failures = []
+    failures = gate_sim.period_failures(log, periods)
     ended = None
     errors = collections.OrderedDict()
     last_error = None

@@ -14,10 +14,10 @@ ARCS_BAD_FAULTS = $(call first_line_faults,tests/cases/liberty_arcs_bad.edit)
 
 # One session a corner, with the constraints that the views were written
 # with and that corner's extracted parasitics.
-$(PORT_TIMING_DIR)/port_timing.%.csv: $(RESULTS_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN_NAME).%.spef $(VIEW_SDC_DIR)/func.sdc \
+$(PORT_TIMING_DIR)/port_timing.%.csv: $(RESULTS_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN_NAME).%.spef $(VIEW_FUNC_SDC) \
   flow/port_timing.tcl $(BACK_END_TCL)
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* SDC_FILE=$(VIEW_SDC_DIR)/func.sdc VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME).$*.spef PORT_TIMING=$@ \
+	VIEW_CORNER=$* SDC_FILE=$(VIEW_FUNC_SDC) VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME).$*.spef PORT_TIMING=$@ \
 	  $(PNR) -exit flow/port_timing.tcl > $(@:.csv=.log) 2>&1 || { tail -20 $(@:.csv=.log); exit 1; }
 
 liberty-arcs: $(VIEW_LIBS) $(PORT_TIMING) $(ARCS_SDC) scripts/liberty_arcs.py
@@ -27,8 +27,8 @@ liberty-arcs-bad: $(VIEW_LIBS) $(PORT_TIMING) $(ARCS_SDC) scripts/liberty_arcs.p
 	$(call expect_fail,liberty_arcs_bad,$(ARCS_CHECK) --edit tests/cases/liberty_arcs_bad.edit $(ARCS_PAIRS),$(ARCS_BAD_FAULTS))
 
 SDC_CHECK = python3 scripts/handoff_sdc.py --interface doc/interface.rst --integration doc/integration.rst \
-  --signoff signoff/$(DESIGN_NAME).toml --design design.json
-SDC_CHECK_INPUTS = scripts/handoff_sdc.py doc/interface.rst doc/integration.rst design.json $(wildcard signoff/*.toml)
+  --signoff $(SIGNOFF_CONFIG) --design $(DESIGN_FILE)
+SDC_CHECK_INPUTS = scripts/handoff_sdc.py doc/interface.rst doc/integration.rst $(DESIGN_FILE) $(SIGNOFF_FILES)
 SDC_BAD_FAULTS = $(call first_line_faults,tests/cases/handoff_sdc_bad.sed)
 
 handoff-sdc: $(HANDOFF_SDC) $(SDC_CHECK_INPUTS)

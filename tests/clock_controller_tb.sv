@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
 module clock_controller_tb;
-  localparam real SMP_PERIOD = 0.888889;
-  localparam real FAB_PERIOD = 1.0;
+  real smp_period;                       // ns, from +smp_period_ns
+  real fab_period;                       // ns, from +fab_period_ns
   localparam real SCAN_PERIOD = 10.0;
   localparam int SHIFT_PULSES = 3;
   localparam int TRIGGERS = 2;
@@ -19,21 +19,27 @@ module clock_controller_tb;
   // zero-delay simulation orders coincident edges arbitrarily.
   initial begin
     realtime edge_time;
+    if (!$value$plusargs("smp_period_ns=%f", smp_period))
+      $fatal(1, "no +smp_period_ns");
+    $display("PERIOD smp %0.3f", smp_period * 1000.0);
     edge_time = 0.071;
     forever begin
       #(edge_time - $realtime);
       clk_smp = ~clk_smp;
-      edge_time += SMP_PERIOD / 2.0;
+      edge_time += smp_period / 2.0;
     end
   end
 
   initial begin
     realtime edge_time;
+    if (!$value$plusargs("fab_period_ns=%f", fab_period))
+      $fatal(1, "no +fab_period_ns");
+    $display("PERIOD fab %0.3f", fab_period * 1000.0);
     edge_time = 0.137;
     forever begin
       #(edge_time - $realtime);
       clk_fab = ~clk_fab;
-      edge_time += FAB_PERIOD / 2.0;
+      edge_time += fab_period / 2.0;
     end
   end
 

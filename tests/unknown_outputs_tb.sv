@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
 module unknown_outputs_tb;
-  localparam real SMP_PERIOD = 0.888889;
-  localparam real FAB_PERIOD = 1.0;
+  real smp_period;                       // ns, from +smp_period_ns
+  real fab_period;                       // ns, from +fab_period_ns
   localparam int SETTLE_EDGES = 4;      // ports are closed from this clk_fab edge after a pin falls
   localparam int SAMPLES = 64;
   localparam real RESET_NS = 20.0;       // above the specification's minimum of 16 ns
@@ -24,21 +24,27 @@ module unknown_outputs_tb;
   // CLOCKS
   initial begin
     realtime edge_time;
+    if (!$value$plusargs("smp_period_ns=%f", smp_period))
+      $fatal(1, "no +smp_period_ns");
+    $display("PERIOD smp %0.3f", smp_period * 1000.0);
     edge_time = 0.071;
     forever begin
       #(edge_time - $realtime);
       clk_smp = ~clk_smp;
-      edge_time += SMP_PERIOD / 2.0;
+      edge_time += smp_period / 2.0;
     end
   end
 
   initial begin
     realtime edge_time;
+    if (!$value$plusargs("fab_period_ns=%f", fab_period))
+      $fatal(1, "no +fab_period_ns");
+    $display("PERIOD fab %0.3f", fab_period * 1000.0);
     edge_time = 0.137;
     forever begin
       #(edge_time - $realtime);
       clk_fab = ~clk_fab;
-      edge_time += FAB_PERIOD / 2.0;
+      edge_time += fab_period / 2.0;
     end
   end
 
