@@ -101,3 +101,40 @@ Second review
      - An empty code's residual is sent as 0, in the specification, the model and the formatter.
      - The model's tests and the cases ``realistic`` and ``window_empty_codes`` (empty codes at both ends), compared word for word.
 
+1.2 GHz grade
+-------------
+
+Release 1.2 lays out release 1.1's RTL anew with clk_smp at 1.2 GHz, in release 1.0's outline and pin order
+("Specification of the interleave calibrator", section Speed grades). Each row below is a case that breaks the grade's plan,
+worked against release 1.1's layout and the project's own checks. The grade's closure record, ``runs/11_grade_1200.rst``,
+gives the outcome of each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 28 33
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The hand-off tables and the own checks still carry release 1.0's period. The pin table's clk_smp row is written from 1.0's configuration when none is passed, the exception table holds bounds of 444 and 888 ps, the hand-off SDC check reads 1.0's configuration and design description, and the controller simulation expects pulses 888.889 ps apart. Each of them would fail a correct grade, or pass a grade that still holds 1.1's constraints.
+     - high
+     - Every own check and view writer takes the configuration, design description and periods of the build that it judges, passed by make.
+     - Each check run on the grade with 1.1's figures in place, which must fail (its bad case), and ``make own-checks`` on the grade's layout.
+   * - G2
+     - Closure at 833.333 ps against the routing and area margins. Release 1.1's layout has +26.7 ps of setup slack at 888.889 ps, which is about -27 ps routed and -36 ps placed at 833.333 ps. The start utilization band of 51 to 53% lets cell area grow by only about 3%, and release 1.0 reached zero global-route overflow only at chosen repair margins, so broad upsizing and buffering can reopen the congestion.
+     - high
+     - VT assignment first, since it keeps every footprint (SLVT is 6.7% of the cells of release 1.1's layout, against the cap of 35%). Sizing and buffering follow only where a report shows that the swap falls short.
+     - The grade's closure record, ``runs/11_grade_1200.rst``.
+   * - G3
+     - A target missed at 833.333 ps leaves the grade without SIGNOFF PASS.
+     - low
+     - A path that cannot meet 833.333 ps even with every cell SLVT, or a target missed after three well-founded attempts, is listed in ``signoff/pending`` with its figure and cause. The grade then ships as SIGNOFF OPEN, the README says that it is not signed off, and no ``--release`` is claimed for it. Releases 1.0 and 1.1 must still pass.
+     - The release outcome in the README and in ``runs/11_grade_1200.rst``.
+   * - G4
+     - Useful skew cannot close the interpolation divider. Its 17 restoring stages are equal and all sit near the worst slack, so moving about 27 ps into each stage takes about 16 x 27 ps of skew along the chain, against 43 ps of insertion headroom and 49 ps of skew headroom.
+     - low
+     - The divider is closed with cells. Useful skew is used only at endpoints that end a single stage.
+     - The divider rows of ``runs/11_grade_1200.rst``.

@@ -8,8 +8,9 @@ histogram and the ensemble's. A least-squares line over a programmed window give
 the residual INL.
 
 The block is ``interleave_cal``, flat, in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). It holds about 50,000 cells and 13 SRAM
-macros. The ports, packets, registers and number formats are in "Interface of the interleave calibrator", which is the
-reference for verification. This note covers how the block is built.
+macros. Release 1.2 is the same design at 1.2 GHz, as described under `Speed grades`_. The ports, packets, registers and
+number formats are in "Interface of the interleave calibrator", which is the reference for verification. This note covers
+how the block is built.
 
 Data flow
 ---------
@@ -36,9 +37,10 @@ clk_fab     chip PLL           1000 ps   30 ps               both links and thei
 scan_clk    tester             10 ns     300 ps              every scan register in shift
 =========== ================== ========= =================== ====================================================
 
-Hold uncertainty is 8 ps for every clock. clk_smp and clk_fab are asynchronous to each other and meet only in the two link
-FIFOs and the reset synchronizers. The constraints define exactly these three clocks. clk_smp and clk_fab are defined in
-every mode, because the clock controllers count functional cycles in shift too.
+The clk_smp row gives the 1.125 GHz grade of releases 1.0 and 1.1. Hold uncertainty is 8 ps for every clock. clk_smp and
+clk_fab are asynchronous to each other and meet only in the two link FIFOs and the reset synchronizers. The constraints
+define exactly these three clocks. clk_smp and clk_fab are defined in every mode, because the clock controllers count
+functional cycles in shift too.
 
 =========== ========= ======== ==================================== ======================================================
 Mode        test_mode scan_en  Timed clocks                         Paths between clk_smp and clk_fab
@@ -86,6 +88,30 @@ has been written to the outbound FIFO, while a decoded read or status command wa
 which the formatter writes the outbound FIFO. It is closed at all other times. Every unit gate is forced open while its
 domain is in reset, so that registers behind a closed gate still see the reset edges.
 
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between clk_smp and clk_fab, and from each reset pin into the first synchronizer stages, has a maximum delay of
+B with no hold check. B is half the clk_smp period, rounded down to whole ps. It counts from the launching register's clock
+pin, without clock latency, and includes the setup of the capturing register. The launch and capture registers of each side
+are within the 80 ps skew limit of their domain. B serves three conditions, each of which must hold with margin:
+
+- Gray pointers. A pointer changes at most once per cycle of the clock that launches it, and its bits reach the first
+  synchronizer stage within B plus 80 ps of skew of each other. While that spread is below the launching period, a sample
+  sees at most one bit change and reads either the old or the new pointer. The margin is the launching period less B less
+  80 ps, and the pointers launched on clk_smp (inbound read pointer, outbound write pointer) have the least.
+- FIFO words. A word and the write pointer that announces it are loaded at the same write edge. The reading side can take
+  the word only at the second read edge after the pointer enters the first stage, because the empty flag comes from the
+  second stage. We hold the word to the stronger condition that it settles before the pointer leaves the second stage, one
+  read period after it enters the first. With the skew of both domains counted, the margin is the read period less B less
+  160 ps. The inbound FIFO, read on clk_smp, has the least.
+- Reset pins. A pin reaches the first stage of each domain within B, which is less than either period, so a falling pin
+  misses at most one edge, the same edge that a metastable sample costs. That keeps the edge counts of `Minimum reset
+  length`_. The margin is the sampling period less B.
+
+The terms that follow the clk_smp period are B itself and the clk_smp periods in these margins. The skew limit and the
+clk_fab period do not change. `Speed grades`_ gives B and the margins at each grade.
+
 Resets
 ------
 
@@ -97,31 +123,33 @@ passes both pins through its own two-flop synchronizers and resets its registers
   while s2 to s10 are all high, and ``in_ready`` and ``out_valid`` are flops that load 0 when the links are closed. The
   clk_fab logic resets from s3, one edge after the links close, and leaves reset before they reopen.
 - clk_smp: the synchronized signal feeds a chain of five flops, and the last one resets the clk_smp logic. That is at least
-  six clk_smp periods (5.33 ns) after the pin falls.
+  six clk_smp periods after the pin falls (5.33 ns at 1.125 GHz, 5.0 ns at 1.2 GHz).
 
-The links therefore close on a clk_fab edge, which the neighbours' flops can sample cleanly, and before any logic behind them
-enters reset. In test mode a mux bypasses the synchronizers, so the tester drives reset directly.
+The links therefore close on a clk_fab edge, which the neighbours' flops can sample cleanly, and before any logic behind
+them enters reset. They close by the fourth clk_fab edge, at most 4 ns after the pin falls, which leaves 1.33 ns at 1.125
+GHz and 1.0 ns at 1.2 GHz before the clk_smp logic enters reset. In test mode a mux bypasses the synchronizers, so the
+tester drives reset directly.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-The minimum low pulse on either pin is 16 ns. We derive it from the worst case of each step:
+The minimum low pulse on either pin is 16 ns at both speed grades. We derive it from the worst case of each step:
 
-============================================================ ==========
-Step                                                         Time
-============================================================ ==========
-clk_smp: synchronizer (2 edges, one more if metastable) and   8 edges,
-five chain flops, until its core reset is asserted           7.1 ns
-Core reset seen by gated registers: gate opens on the next    2 edges,
-edge, and the reset is sampled on the one after              1.8 ns
-FIFO pointers of both sides and their synchronizer copies     3 edges,
-cleared while both domains are in reset                      3.0 ns
-Total before the pin may rise                                11.9 ns
-============================================================ ==========
+============================================================ ======== ========== ==========
+Step                                                         Edges    1.125 GHz  1.2 GHz
+============================================================ ======== ========== ==========
+clk_smp: synchronizer (2 edges, one more if metastable) and  8        7.11 ns    6.67 ns
+five chain flops, until its core reset is asserted
+Core reset seen by gated registers: gate opens on the next   2        1.78 ns    1.67 ns
+edge, and the reset is sampled on the one after
+FIFO pointers of both sides and their synchronizer copies    3        3.00 ns    3.00 ns
+cleared while both domains are in reset (clk_fab)
+Total before the pin may rise                                         11.89 ns   11.33 ns
+============================================================ ======== ========== ==========
 
-The clk_fab side is faster on assertion (five edges, 5 ns), so the clk_smp chain sets the figure. We round up to 16 ns to
-leave a third in hand for clock edges that fall just after the pin. Every pipeline's valid bits are cleared directly by the
-reset, so a deep pipeline, such as the 18-stage divider, sets no longer minimum.
+The clk_fab side is faster on assertion (five edges, 5 ns), so the clk_smp chain sets the figure at both grades. We round up
+to 16 ns to leave at least a third in hand for clock edges that fall just after the pin. Every pipeline's valid bits are
+cleared directly by the reset, so a deep pipeline, such as the 18-stage divider, sets no longer minimum.
 
 Units
 -----
@@ -262,8 +290,9 @@ Calibration time
 ----------------
 
 ``cal_cycles`` counts clk_smp cycles from the last accumulated sample to the acceptance of the last table word at
-``out_ready`` held high. The ensemble pass takes about 72 cycles and each interpolation pass about 280 (256 divisions and the
-divider's fill). Each fit takes up to 64 cycles, and each table 65 words, or 73 clk_smp cycles of link time at 1 GHz.
+``out_ready`` held high. The ensemble pass takes about 72 cycles and each interpolation pass about 280 (256 divisions and
+the divider's fill). Each fit takes up to 64 cycles, and each table 65 words at 1 GHz. The link time is fixed in ns, so it
+counts 73 clk_smp cycles a table at 1.125 GHz and 78 at 1.2 GHz. The figures below are those of the 1.125 GHz grade.
 
 - At four lanes the three passes end near 352, 632 and 912. Output starts when the first slice is fitted (about 416) and
   then runs without a gap, since each pass's four tables (292 cycles) keep pace with the next pass apart from a short wait
@@ -273,7 +302,9 @@ divider's fill). Each fit takes up to 64 cycles, and each table 65 words, or 73 
   against the bound of 1,700.
 - At two lanes the six passes end near 1,752 and the last two tables near 1,960, against 3,300.
 
-The reference model gives a schedule estimate for each lane count (1,308, 1,490 and 1,977).
+The reference model gives a schedule estimate for each lane count (1,308, 1,490 and 1,977). With the link time counted in
+833.333 ps cycles, the same estimate gives 1,367, 1,505 and 1,987 at 1.2 GHz. At four lanes the output then no longer keeps
+pace with the passes, because four tables take 312 cycles against a pass of 280. Every figure stays within its limit.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -301,8 +332,9 @@ A pass therefore takes 283 cycles from one start to the next. The rest is link t
 FIFO is taken at the fourth clk_fab edge after its write (two synchronizer stages, the empty flag and the output register),
 3 to 4 ns later. From the first residual word on, the link runs without a gap to the end of the three tables, since the
 formatter writes faster than the link reads and the FIFO bridges the gaps between tables. The 193 words after it take
-193 ns, so the last word is taken 196 to 197 ns after edge 1,261, which is 220 or 221 clk_smp edges. ``cal_cycles`` is
-therefore 1,481 or 1,482, depending on the phase of clk_fab, and the bench checks that range exactly. A synchronizer stage
+193 ns, so the last word is taken 196 to 197 ns after edge 1,261. That is 220 or 221 clk_smp edges at 1.125 GHz and 235 or
+236 at 1.2 GHz. ``cal_cycles`` is therefore 1,481 or 1,482 at 1.125 GHz and 1,496 or 1,497 at 1.2 GHz, depending on the
+phase of clk_fab. The bench checks that range exactly, from the clk_smp period that it is given. A synchronizer stage
 that resolves late in silicon adds one clk_fab cycle.
 
 Size
@@ -386,3 +418,58 @@ Timing plan
 - Placed timing at SS, with scan flops, clock gates, 5% OCV and uncertainty in, must be within about 5% of the period before
   routing starts.
 - SLVT cells are at most 35% of all cells. Synthesis maps mainly to RVT and LVT, and SLVT goes only where paths need it.
+
+Speed grades
+------------
+
+The converters of the faster bin run at 14.4 GS/s with 12 slices, so their clk_smp is 1.2 GHz. Release 1.2 is the 1.2 GHz
+grade of release 1.1. It is release 1.1's RTL laid out anew with clk_smp at 1.2 GHz, in the same die slot (outline, pin
+table and chip supply feed), and closed by implementation alone. Function, bench, RTL and pins are release 1.1's, and only
+the clk_smp period and the figures that follow from it differ. Releases 1.0 and 1.1 stay at 1.125 GHz.
+
+============================================ ================================= =================================
+Item                                         1.125 GHz grade (release 1.1)     1.2 GHz grade (release 1.2)
+============================================ ================================= =================================
+clk_smp period                               888.889 ps                        833.333 ps
+clk_smp setup uncertainty (3% of the period) 26.667 ps                         25.0 ps
+static test pin, and scan_in and scan_out    888 ps                            833 ps
+outside shift (one period, whole ps down)
+every crossing, B (half the period, whole    444 ps                            416 ps
+ps down)
+clk_fab, scan_clk, hold uncertainty          1.0 GHz, 100 MHz, 8 ps            the same
+tap input delay (the converter abuts), link  355 ps on clk_smp, 450 ps on      the same
+delays                                       clk_fab
+outline, pins, layers                        196.992 x 123.120 um, the pin     the same, with every pin where
+                                             table, M1 to M7                   release 1.0 has it
+skew, insertion (controller included)        80 ps, 350 ps per domain          the same
+static IR drop, macro powers, chip feed      3% per rail, 2.0 and 5.0 mW,      the same
+                                             bumps 40 um apart
+SLVT share, latency, ``cal_cycles`` limit    35%, 6 cycles, 1,700 clk_smp      the same, in cycles of the
+                                             cycles                            1.2 GHz clock
+modes                                        func, shift, capture at full      the same
+                                             frequency in both fast domains,
+                                             shift hold at FF
+============================================ ================================= =================================
+
+The constraints derive the uncertainty and both bounds from the clk_smp period alone, so a grade sets only the period.
+
+Crossing bound at each grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.125 GHz, B is 888.889 / 2 = 444.4 ps, rounded down to 444 ps. At 1.2 GHz, B is 833.333 / 2 = 416.7 ps, rounded down to
+416 ps. The margins of the conditions in `Clock-domain crossings`_ are then:
+
+=============================================================== ========== ==========
+Condition and margin                                            1.125 GHz  1.2 GHz
+=============================================================== ========== ==========
+Gray pointer launched on clk_smp: clk_smp period - B - 80 ps    364.9 ps   337.3 ps
+Gray pointer launched on clk_fab: 1000 ps - B - 80 ps           476 ps     504 ps
+Inbound word, read on clk_smp: clk_smp period - B - 160 ps      284.9 ps   257.3 ps
+Outbound word, read on clk_fab: 1000 ps - B - 160 ps            396 ps     424 ps
+Reset pin into clk_smp: clk_smp period - B                      444.9 ps   417.3 ps
+Reset pin into clk_fab: 1000 ps - B                             556 ps     584 ps
+=============================================================== ========== ==========
+
+Every margin on the clk_smp side loses 27.6 ps at 1.2 GHz, and every margin on the clk_fab side gains 28 ps, because B
+shrinks while the clk_fab period stays. The least margin is the inbound word's, 257.3 ps at 1.2 GHz, so half a period still
+holds every condition at the faster grade.
