@@ -59,8 +59,12 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 24
+# Most registers under one unit clock gate before the gate is copied (no copies at this grade).
+export UNIT_GATE_SINKS =
+export UNIT_GATE_CELL =
 # Domains whose controller moves to the middle of its clock pins (none at this grade).
 export CLOCK_CONTROLLER_CENTRE =
+export CLOCK_CONTROLLER_SHARE = 1.0
 export CTS_CLUSTER_DIAMETER = 40
 # Skew bound of the tree itself, in ps, below the 80 ps of the specification
 # to leave room for the macro pins and routing.

@@ -65,13 +65,108 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# UNIT GATE COPIES
+
+# A unit's registers can spread over half the die, so a single gate in their
+# middle leaves a deep tree below it. Where UNIT_GATE_SINKS is set, each unit
+# gate is copied until no copy clocks more registers than that, every copy
+# taking one compact group of them, so the trunk covers the distance and each
+# branch below a gate stays local. Copies share the gate's enable and test
+# enable, so each register sees the same gated clock. UNIT_GATE_CELL, where
+# set, is the cell of every unit gate and copy.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+if {$::env(UNIT_GATE_SINKS) ne ""} {
+  set unit_gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![regexp {^u_clkctl_} [plain_name $inst]]} {
+      lappend unit_gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $unit_gates {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+      }
+    }
+    set parts [split_sinks $sinks $::env(UNIT_GATE_SINKS)]
+    foreach part $parts {
+      set xs {}
+      set ys {}
+      foreach sink $part {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+      }
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      if {$part eq [lindex $parts 0]} {
+        $gate setLocation $x $y
+        continue
+      }
+      set copy [odb::dbInst_create $block [$gate getMaster] unit_gate_copy_$copies]
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block unit_gate_copy_net_$copies]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  if {$copies > 0} {
+    set_dont_touch [get_cells unit_gate_copy_*]
+  }
+  if {$::env(UNIT_GATE_CELL) ne ""} {
+    set master [[ord::get_db] findMaster $::env(UNIT_GATE_CELL)]
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]] && ![regexp {^u_clkctl_} [plain_name $inst]]} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch $held
+      }
+    }
+  }
+  puts "unit gate copies: $copies, at most $::env(UNIT_GATE_SINKS) registers a gate"
+  detailed_placement
+}
+
 # CONTROLLER PLACE
 
 # The placer leaves a controller's gate and multiplexer beside its clock pin
 # in the die's corner, so the trunk spans the die. Where a build names the
-# domain in CLOCK_CONTROLLER_CENTRE, both move to the middle of the
-# domain's clock pins, one unit gate down, and the wire from the pin becomes
-# the root's, ahead of the controller.
+# domain in CLOCK_CONTROLLER_CENTRE, both move the share
+# CLOCK_CONTROLLER_SHARE of the way to the middle of the domain's clock
+# pins, one unit gate down, and the wire from the pin becomes the root's,
+# ahead of the controller.
 foreach domain $::env(CLOCK_CONTROLLER_CENTRE) {
   set mux [$block findInst u_clkctl_$domain.u_mux.u_mux]
   set xs {}
@@ -93,13 +188,15 @@ foreach domain $::env(CLOCK_CONTROLLER_CENTRE) {
       }
     }
   }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set share $::env(CLOCK_CONTROLLER_SHARE)
+  lassign [$mux getLocation] mux_x mux_y
+  set x [expr {round($mux_x + $share * ([tcl::mathop::+ {*}$xs] / double([llength $xs]) - $mux_x))}]
+  set y [expr {round($mux_y + $share * ([tcl::mathop::+ {*}$ys] / double([llength $ys]) - $mux_y))}]
   foreach name [list u_clkctl_$domain.u_gate.u_icg u_clkctl_$domain.u_mux.u_mux u_clkctl_$domain.u_mux.u_select_inv] {
     [$block findInst $name] setLocation $x $y
   }
-  puts [format "controller of clk_%s moved to (%.1f, %.1f) um, the middle of %d clock pins" \
-    $domain [microns $x] [microns $y] [llength $xs]]
+  puts [format "controller of clk_%s moved to (%.1f, %.1f) um, %.2f of the way to the middle of %d clock pins" \
+    $domain [microns $x] [microns $y] $share [llength $xs]]
   detailed_placement
 }
 

@@ -140,5 +140,10 @@ if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
       }
     }
   }
+
+  # Insertion by segment against the budget, as at the tree stage.
+  if {$::env(MODE) eq "func"} {
+    write_tree_report [file rootname $::env(TARGET_REPORT)]_tree.txt
+  }
 }
 close $stream
