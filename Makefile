@@ -55,7 +55,7 @@ $(eval $(call stamp,def,$(RESULTS_DIR)/4_place.odb flow/write_def.tcl,$(PLATFORM
 $(foreach m,$(MODES),$(eval $(call stamp,timing_$(m),$(RESULTS_DIR)/4_place.odb $(CONSTRAINT_FILES) flow/lib.tcl flow/timing.tcl flow/group_timing.tcl,$(PLATFORM_VARS))))
 
 CORNER_VARS = $(PLACE_VARS) CORNERS FAST_LIB_FILES CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS SET_RC_TCL SHIFT_SDC_FILE
-CTS_VARS = $(CORNER_VARS) MACRO_PLACE_HALO PORT_BUFFER CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_CONTROLLER_CENTRE \
+CTS_VARS = $(CORNER_VARS) MACRO_PLACE_HALO PORT_BUFFER CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_CONTROLLER_CENTRE CLOCK_CONTROLLER_SHARE UNIT_GATE_SINKS UNIT_GATE_CELL \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_VARS = $(CORNER_VARS) SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENT FILL_CELLS
 BACK_END_TCL = flow/lib.tcl flow/corners.tcl
@@ -224,15 +224,19 @@ inspect:
 # Every level is built again from the sources, to GDS and the hand-off
 # views, before the sign-off command and the project's own checks run.
 # Both run whatever the other gives, and the target fails if either does.
-# Release 1.1 is then built on the new 1.0 database and judged the same way.
+# Release 1.1 is then built on the new 1.0 database, and the 1.2 GHz grade from
+# the 1.1 sources, and each is judged the same way.
 signoff:
-	rm -rf $(RESULTS_DIR) $(SYNTH_DIR) $(ECO_DIR)
+	rm -rf $(RESULTS_DIR) $(SYNTH_DIR) $(ECO_DIR) build/g1200
 	$(MAKE) gds handoff
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-release || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) g1200-release || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_1200.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) g1200-own-checks || status=1; \
 	exit $$status
 
 # RELEASE 1.1: FUNCTIONAL ECO
@@ -320,10 +324,13 @@ include scripts/checks.mk
 # place (g1200-gds, g1200-handoff, g1200-own-checks, g1200-early and so on).
 G1200_PERIOD_NS = 0.833333
 
-.PHONY: g1200-release
+.PHONY: release
 
 g1200-%: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory GRADE=1200 $*
+
+# A grade's release is its GDS and hand-off views.
+release: gds handoff
 
 ifneq ($(GRADE),)
 $(DESIGN_FILE): $(SYNTH_DESIGN) scripts/grade_design.py
@@ -337,12 +344,14 @@ endif
 # The model's tests, the sign-off command's lock, design, bench, mutant and coverage checks
 # (coverage since the RTL freeze), release 1.1's patch with its model tests and bench, the flow
 # through global placement with its guard, the placed netlist proved equal to the RTL, the early
-# sign-off of the placed layout and the floorplan check. Every step runs, and the last line
-# counts them.
-CI_STEPS = ci-model ci-signoff ci-eco guard guard-bad equiv-layout ci-early check-floorplan
+# sign-off of the placed layout and the floorplan check; and for the 1.2 GHz grade its lock, design
+# and bench checks, its flow through global placement with the guard, the floorplan check and the
+# early sign-off of its placed layout. Every step runs, and the last line counts them.
+CI_STEPS = ci-model ci-signoff ci-eco guard guard-bad equiv-layout ci-early check-floorplan \
+  ci-g1200 g1200-guard g1200-check-floorplan g1200-ci-early
 CI_ONLY = lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-signoff ci-eco ci-early
+.PHONY: ci ci-model ci-signoff ci-eco ci-early ci-g1200
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -362,6 +371,11 @@ ci-signoff:
 ci-eco: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory eco-model
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci-eco
+
+# The grade's bench runs at its own clk_smp period, from its design description.
+ci-g1200: $(ECO_DIR)/design.json
+	$(MAKE) --no-print-directory GRADE=1200 grade-design
+	signoff run signoff/$(DESIGN_NAME)_1200.toml --only lock,design,bench -j 8 --out build/signoff/ci-g1200
 
 ci-early: $(RESULTS_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def -j 8 --out build/signoff/ci-early$(GRADE)

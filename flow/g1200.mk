@@ -18,3 +18,13 @@ override DESIGN_FILE = $(GRADE_DIR)/design.json
 override SYNTH_DESIGN = build/eco/design.json
 # The committed pin table that the grade's hand-off must equal (1.0's, but for the clock's period).
 PIN_TABLE_COMMITTED = doc/pin_table_1200.csv
+
+# CLOCK TREE
+# The tree is planned against the segment budget: each unit gate is copied until a copy clocks at
+# most 128 registers, every copy beside its own group, so the branches below the gates stay local;
+# the clk_smp controller stands 0.65 of the way from its pin's corner to the middle of its clock
+# pins, which splits the way across the die between the root and the trunk.
+override export UNIT_GATE_SINKS = 128
+override export UNIT_GATE_CELL = ICGx5_ASAP7_75t_SL
+override export CLOCK_CONTROLLER_CENTRE = smp
+override export CLOCK_CONTROLLER_SHARE = 0.65
