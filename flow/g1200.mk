@@ -16,6 +16,7 @@ override SIGNOFF_CONFIG = signoff/interleave_cal_1200.toml
 override DESIGN_FILE = $(GRADE_DIR)/design.json
 # The RTL is release 1.1's: main's sources with the patches of eco/, as make eco-src writes them.
 override SYNTH_DESIGN = build/eco/design.json
+OWN_RTL_ROOT = build/eco/src
 # The committed pin table that the grade's hand-off must equal (1.0's, but for the clock's period).
 PIN_TABLE_COMMITTED = doc/pin_table_1200.csv
 

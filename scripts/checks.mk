@@ -79,6 +79,8 @@ define expect_fail
 endef
 
 UNKNOWN_BAD_RTL = $(OWN_CHECKS_DIR)/bad/unknown_rtl
+# The folder that holds the rtl/ of the sources that synthesis read.
+OWN_RTL_ROOT ?= .
 TARGET_BAD_ITEMS = outline:;start_utilization:;slvt:;pin_sides:;pin_order:;skew_func_clk_smp:;insertion_func_clk_smp:;clock_slew_func_slow:
 
 own-checks-bad: $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_SYNTH) $(DESIGN_FILE)
@@ -86,10 +88,10 @@ own-checks-bad: $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_SYNTH) $(DESIGN_FILE)
 	  --work $(OWN_CHECKS_DIR)/bad/scan_short $(OWN_NETLIST),chain 3:)
 	$(call expect_fail,scan_misstitch,$(SCAN_CHECK) --chains $(OWN_CHAINS) --edit tests/cases/scan_misstitch.edit \
 	  --work $(OWN_CHECKS_DIR)/bad/scan_misstitch $(OWN_NETLIST),chain 2:)
-	rm -rf $(UNKNOWN_BAD_RTL) && mkdir -p $(UNKNOWN_BAD_RTL) && cp -r rtl $(UNKNOWN_BAD_RTL)/
+	rm -rf $(UNKNOWN_BAD_RTL) && mkdir -p $(UNKNOWN_BAD_RTL) && cp -r $(OWN_RTL_ROOT)/rtl $(UNKNOWN_BAD_RTL)/
 	patch -s -d $(UNKNOWN_BAD_RTL) -p1 < tests/cases/unknown_out_valid.patch
 	$(call expect_fail,unknown_out_valid,$(UNKNOWN_CHECK) --work $(OWN_CHECKS_DIR)/bad/unknown \
-	  $(addprefix $(UNKNOWN_BAD_RTL)/,$(RTL_FILES)),out_valid:)
+	  $(addprefix $(UNKNOWN_BAD_RTL)/,$(patsubst $(OWN_RTL_ROOT)/%,%,$(RTL_FILES))),out_valid:)
 	$(call expect_fail,clock_window_open,$(CLOCK_CHECK) --edit tests/cases/clock_window_open.edit \
 	  --work $(OWN_CHECKS_DIR)/bad/clocks $(OWN_NETLIST),capture [0-9])
 	$(call expect_fail,targets_bad,$(TARGET_CHECK) --start tests/cases/targets_bad.rpt --report tests/cases/targets_bad.rpt \
