@@ -126,7 +126,7 @@ gives the outcome of each row.
    * - G2
      - Closure at 833.333 ps against the routing and area margins. Release 1.1's layout has +26.7 ps of setup slack at 888.889 ps, which is about -27 ps routed and -36 ps placed at 833.333 ps. The start utilization band of 51 to 53% lets cell area grow by only about 3%, and release 1.0 reached zero global-route overflow only at chosen repair margins, so broad upsizing and buffering can reopen the congestion.
      - high
-     - VT assignment first, since it keeps every footprint (SLVT is 6.7% of the cells of release 1.1's layout, against the cap of 35%). Sizing and buffering follow only where a report shows that the swap falls short.
+     - Vt and size are chosen per path for 833.333 ps before anything is added: synthesis reads the grade's constraints, which keeps most footprints and leaves SLVT far under its cap of 35% (6.7% of the cells of release 1.1's layout). Repair sizes and buffers only the paths that a report still shows short.
      - The grade's closure record, ``runs/11_grade_1200.rst``.
    * - G3
      - A target missed at 833.333 ps leaves the grade without SIGNOFF PASS.

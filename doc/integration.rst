@@ -247,8 +247,8 @@ Power
 The block has one supply, VDD, and ground, VSS. Its pins are the M9 straps, 3.2 um wide every 10.8 um. The block's figures
 hold only when the chip grid feeds those straps as sign-off did: from bumps 40 um apart for each rail, VDD and VSS
 alternating, with a row of bumps over the macro row near the south edge. With that feed the sign-off run gave a static drop
-of 2.26% (15.8 mV) at 121.3 mW, within the 3% limit, in the release run. At 50 um the drop rose to 3.1 to 3.8% on an
-earlier layout.
+of 2.26% (15.8 mV) at 121.3 mW, within the 3% limit, in the release run. The 1.2 GHz grade, with the same feed and the
+workload run at 833.333 ps, gave 2.37% (16.6 mV) at 127.9 mW. At 50 um the drop rose to 3.1 to 3.8% on an earlier layout.
 
 The feed matters this much because almost all of the block's current (97 of 121 mW in the workload) is drawn in the macro row.
 Sign-off counts each histogram macro at its Liberty power plus the specification's 2.0 mW, and the ensemble macro at its own
