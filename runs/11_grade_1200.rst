@@ -133,3 +133,33 @@ runs 14 and 15.
 
 Not tried: a larger clock gate (ICGx6p67DC or ICGx8DC), a buffer on the root wire by hand, and moving the balancing
 delay above the gates after the tree is built. Each would take the three remaining shares a few ps nearer their budget.
+
+Checks that carried 1.0's period
+--------------------------------
+
+Each check that held a 1.0 figure now takes the configuration, design description and periods of the build it judges
+from make. Before the grade's layout existed, each was run once on grade inputs with 1.1's figures in place, and each
+failed, as it must. The grade's stand-in constraints were 1.0's hand-off SDCs with the bounds, period and uncertainty set
+to the grade's.
+
+============================ ========================================================== ======================================
+Check                        Run with 1.1's figures in place                            Result
+============================ ========================================================== ======================================
+pin table                    the grade's table judged with 1.0's configuration          FAIL clk_smp: 833.333 ps, the
+                                                                                        configuration gives 888.889 ps
+pin table, grade             a table written with 1.0's configuration, as the grade's   FAIL clk_smp budget, FAIL every clock
+                                                                                        period equals the base table's
+exception table              the grade's column against 1.0's hand-off SDCs             38 differences (444 against 416 ps,
+                                                                                        888 against 833 ps)
+hand-off SDC                 the grade's configuration and design against 1.0's SDCs    FAIL clk_smp period 888.889, not
+                                                                                        833.333; uncertainty 26.667, not 25
+hand-off SDC                 the grade's configuration with 1.0's design description   FAIL the two clk_smp periods differ
+controller simulation        1.1's bench (888.889 ps) with the grade's description     FAIL launch and capture 889 ps apart,
+                                                                                        not one period (833.333)
+four-state outputs           1.1's bench with the grade's description                   FAIL no clk_smp or clk_fab period in
+                                                                                        the simulation log
+============================ ========================================================== ======================================
+
+The same checks passed on 1.0's and 1.1's layouts with their own configurations, and on the stand-in grade SDCs with the
+grade's. The grade's permanent bad cases (``pin-table-grade-bad``, ``exceptions_bad``, ``handoff_sdc_bad``) run in
+``make g1200-own-checks``. The target check holds no figure that follows the period, so it has no such run.
