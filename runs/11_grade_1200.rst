@@ -110,18 +110,18 @@ the sign-off command and ``make g1200-own-checks``.
 ============================ =============== =============== =============== ========================================
 Figure                       1.1 at 888.9 ps B at 833.3 ps   D at 833.3 ps   Source
 ============================ =============== =============== =============== ========================================
-Setup slack (SS)             +26.7 ps        +27.0 ps        +28.5 ps       sign-off ``slack``
-Hold slack (FF)              +9.9 ps         +10.1 ps        +9.7 ps        sign-off ``slack``
+Setup slack (SS)             +26.7 ps        +27.0 ps        +28.5 ps        sign-off ``slack``
+Hold slack (FF)              +9.9 ps         +10.1 ps        +9.7 ps         sign-off ``slack``
 TNS                          0               0               0               sign-off ``slack``
 Global-route overflow        0               0               0               router log
 Router violations, DRC       0, 0            0, 0            0, 0            detailed route, sign-off ``drc``
 Synthesized cells            48,194          49,236          49,236          sign-off ``size``
 Placed cells                 57,230          57,489          57,882          sign-off ``placement``
-Cell area                    8,582 um2       8,630 um2       8,709 um2        sign-off ``placement``
+Cell area                    8,582 um2       8,630 um2       8,709 um2       sign-off ``placement``
 SLVT share                   6.7%            7.3%            8.6%            flow's final report, ``make own-checks``
 Start utilization            51.9%           --              52.3%           ``make own-checks``
-Power (workload, TT)         121.3 mW        127.5 mW        127.9 mW       sign-off ``power``
-Static IR drop               2.26%           2.37%           2.37%          sign-off ``ir``
+Power (workload, TT)         121.3 mW        127.5 mW        127.9 mW        sign-off ``power``
+Static IR drop               2.26%           2.37%           2.37%           sign-off ``ir``
 clk_smp insertion, skew      306.8, 31.2 ps  --              297.7, 39.7 ps  ``make own-checks``
 ``cal_cycles``               1,481           1,497           1,497           sign-off ``bench``
 ============================ =============== =============== =============== ========================================
@@ -153,8 +153,8 @@ exception table              the grade's column against 1.0's hand-off SDCs     
                                                                                         888 against 833 ps)
 hand-off SDC                 the grade's configuration and design against 1.0's SDCs    FAIL clk_smp period 888.889, not
                                                                                         833.333; uncertainty 26.667, not 25
-hand-off SDC                 the grade's configuration with 1.0's design description   FAIL the two clk_smp periods differ
-controller simulation        1.1's bench (888.889 ps) with the grade's description     FAIL launch and capture 889 ps apart,
+hand-off SDC                 the grade's configuration with 1.0's design description    FAIL the two clk_smp periods differ
+controller simulation        1.1's bench (888.889 ps) with the grade's description      FAIL launch and capture 889 ps apart,
                                                                                         not one period (833.333)
 four-state outputs           1.1's bench with the grade's description                   FAIL no clk_smp or clk_fab period in
                                                                                         the simulation log
