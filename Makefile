@@ -329,8 +329,8 @@ G1200_PERIOD_NS = 0.833333
 g1200-%: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory GRADE=1200 $*
 
-# A grade's release is its GDS and hand-off views.
-release: gds handoff
+# A grade's release is its GDS and hand-off views, and the design description that sign-off reads.
+release: gds handoff $(DESIGN_FILE)
 
 ifneq ($(GRADE),)
 $(DESIGN_FILE): $(SYNTH_DESIGN) scripts/grade_design.py
