@@ -105,7 +105,8 @@ Sign-off
 
 Run B went to sign-off unchanged (``signoff run`` on its layout): every check passed but ``record``, which had no row for
 the grade yet. Run D is the grade's layout, built by ``make g1200-release`` from the committed settings, and judged by
-the sign-off command and ``make g1200-own-checks``.
+the sign-off command and ``make g1200-own-checks``. The release run (run 16, ``make signoff`` from a clean checkout of
+``11b9a17``) rebuilt the same layout and gave SIGNOFF PASS with D's figures below, recorded in ``runs/signoff.csv``.
 
 ============================ =============== =============== =============== ========================================
 Figure                       1.1 at 888.9 ps B at 833.3 ps   D at 833.3 ps   Source

@@ -22,6 +22,7 @@ Run Record                                  Stage        WNS    TNS    Hold   Ov
 13  11_grade_1200, A: 1.1 netlist           placement    -12.5  -1,201 -6.7   --        --    --        --
 14  11_grade_1200, B: grade synthesis       sign-off     27.0   0      10.1   0         0     8,630     57,489
 15  11_grade_1200, D: planned tree          sign-off     28.5   0      9.7    0         0     8,709     57,882
+16  11_grade_1200, release 11b9a17          sign-off     28.5   0      9.7    0         0     8,709     57,882
 === ======================================= ============ ====== ====== ====== ========= ===== ========= ================
 
 Synthesis slack is the synthesis tool's estimate with a layout model. Run 4 is the tree before timing repair; hold was then
@@ -35,7 +36,10 @@ rows give the 1.1 layout, whose slack and cell count equal 1.0's. Their overflow
 ECO's incremental route reports none. Run 12 is recorded in
 ``runs/signoff.csv`` for both, with ``--release`` on its build.
 
-Runs 13 to 15 are at the 1.2 GHz grade's clk_smp period of 833.333 ps; the rest are at 888.889 ps. Run 13 places 1.1's
+Runs 13 to 16 are at the 1.2 GHz grade's clk_smp period of 833.333 ps; the rest are at 888.889 ps. Run 13 places 1.1's
 netlist with the grade's constraints, with ideal clocks. Runs 14 and 15 are the sign-off command on the grade's layouts
 built while the tree settings were chosen: 14 with 1.0's tree settings, 15 with the committed ones, which rebuild the
-same DEF. Both passed every check but the record, which had no row for the grade yet.
+same DEF. Both passed every check but the record, which had no row for the grade yet. Run 16 is ``make signoff
+SIGNOFF_ARGS="--record -j 10"`` from a clean checkout of the release ``11b9a17``, which built 1.0, 1.1 and the grade and
+gave SIGNOFF PASS for each (29, 30 and 29 passed). Its row gives the grade; 1.0 and 1.1 had run 12's figures to the last
+digit. All three are recorded in ``runs/signoff.csv``, with ``--release`` on its build.

@@ -13,6 +13,20 @@ interleave_cal,setup_slack_ns,0.02673
 interleave_cal,synth_cells,48386
 interleave_cal,timed_endpoints,72923
 interleave_cal,wire_length_um,387940
+interleave_cal_1200,bench_cal_cycles,1497
+interleave_cal_1200,cell_area_um2,8709.13
+interleave_cal_1200,core_area_um2,23566.9
+interleave_cal_1200,die_area_um2,24253.7
+interleave_cal_1200,excepted_endpoints,664
+interleave_cal_1200,exceptions,32
+interleave_cal_1200,hold_slack_ns,0.009722
+interleave_cal_1200,max_delays_ns,1.249
+interleave_cal_1200,period_ns,0.833333
+interleave_cal_1200,power_mw,127.942
+interleave_cal_1200,setup_slack_ns,0.028484
+interleave_cal_1200,synth_cells,49236
+interleave_cal_1200,timed_endpoints,73184
+interleave_cal_1200,wire_length_um,400442
 interleave_cal_eco,bench_cal_cycles,1481
 interleave_cal_eco,cell_area_um2,8582.25
 interleave_cal_eco,core_area_um2,23566.9
