@@ -20,3 +20,14 @@ $(ECO_CHANGED): $(ECO_SYNTH) $(BASE_SYNTH) tools/eco_points.py
 	  -e "s#@LIBS@#$(EQUIV_LIB_LIST)#" tools/eco_points.yaml.in > $(EQUIV_DIR)/eco/job.yaml
 	cd $$(realpath $(EQUIV_DIR)/eco) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || true; }
 	python3 tools/eco_points.py $(EQUIV_DIR)/eco/report.json --output $@
+
+# RELEASE 1.3 POINTS
+# The same comparison between the grade's base synthesis and that of release 1.3's sources.
+$(ECO13_CHANGED): $(ECO13_SYNTH) $(BASE13_SYNTH) tools/eco_points.py
+	rm -rf $(ECO13_DIR)/equiv/eco && mkdir -p $(ECO13_DIR)/equiv/eco/inputs
+	cp $(BASE13_SYNTH) $(ECO13_DIR)/equiv/eco/inputs/release.v
+	cp $(ECO13_SYNTH) $(ECO13_DIR)/equiv/eco/inputs/patched.v
+	sed -e 's#@TOP@#$(DESIGN_TOP)#g' -e 's#@WALL@#$(EQUIV_WALL_S)#' \
+	  -e "s#@LIBS@#$(EQUIV_LIB_LIST)#" tools/eco_points.yaml.in > $(ECO13_DIR)/equiv/eco/job.yaml
+	cd $$(realpath $(ECO13_DIR)/equiv/eco) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || true; }
+	python3 tools/eco_points.py $(ECO13_DIR)/equiv/eco/report.json --output $@
