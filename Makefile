@@ -45,17 +45,18 @@ endef
 PLATFORM_VARS = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS NUM_CORES
 FLOOR_VARS = $(PLATFORM_VARS) DIE_AREA CORE_AREA PLACE_SITE MACRO_PLACE_HALO \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V TAP_CELL_NAME PLACE_DENSITY MAKE_TRACKS
-PLACE_VARS = $(PLATFORM_VARS) PLACE_DENSITY PLACE_ROUTE_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_VARS = $(PLATFORM_VARS) PLACE_DENSITY PLACE_ROUTE_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_VT ECO_TAP_PINS ECO_TAP_CELL ECO_HOOK_CELL
 
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST_FILES) flow/lib.tcl flow/floorplan.tcl,$(FLOOR_VARS)))
 $(eval $(call stamp,scan,$(RESULTS_DIR)/1_floorplan.odb flow/lib.tcl flow/scan.tcl,$(PLATFORM_VARS)))
 $(eval $(call stamp,power,$(RESULTS_DIR)/2_scan.odb flow/lib.tcl flow/power.tcl,$(PLATFORM_VARS)))
-$(eval $(call stamp,place,$(RESULTS_DIR)/3_power.odb $(CONSTRAINT_FILES) flow/lib.tcl flow/place.tcl flow/scan_stitch.tcl,$(PLACE_VARS)))
+$(eval $(call stamp,place,$(RESULTS_DIR)/3_power.odb $(CONSTRAINT_FILES) flow/lib.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(PLACE_VARS)))
 $(eval $(call stamp,def,$(RESULTS_DIR)/4_place.odb flow/write_def.tcl,$(PLATFORM_VARS) TAP_CELL_NAME))
 $(foreach m,$(MODES),$(eval $(call stamp,timing_$(m),$(RESULTS_DIR)/4_place.odb $(CONSTRAINT_FILES) flow/lib.tcl flow/timing.tcl flow/group_timing.tcl,$(PLATFORM_VARS))))
 
 CORNER_VARS = $(PLACE_VARS) CORNERS FAST_LIB_FILES CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS SET_RC_TCL SHIFT_SDC_FILE
 CTS_VARS = $(CORNER_VARS) MACRO_PLACE_HALO PORT_BUFFER CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_CONTROLLER_CENTRE CLOCK_CONTROLLER_SHARE UNIT_GATE_SINKS UNIT_GATE_CELL \
+  CLOCK_ROOT_WIRE_BUFFER CLOCK_ROOT_WIRE_SHARES UNIT_GATE_LARGE_CELL UNIT_GATE_LARGE_LOAD UNIT_GATE_INPUT_BUFFER \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_VARS = $(CORNER_VARS) SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENT FILL_CELLS
 BACK_END_TCL = flow/lib.tcl flow/corners.tcl
@@ -190,7 +191,7 @@ images: $(RESULTS_DIR)/4_place.png $(RESULTS_DIR)/6_final.png $(RESULTS_DIR)/5_c
 
 # CHECKS
 
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/config.mk $(foreach f,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(f))
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/config.mk $(foreach f,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(f))$(if $(SPARE_PITCH), --spare-pitch $(SPARE_PITCH))
 
 # The check must pass on the placed design and fail each bad case on every
 # rule that the case's first line names.

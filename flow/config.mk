@@ -35,6 +35,13 @@ export PLACE_DENSITY = 0.62
 export PLACE_ROUTE_TARGET = 0.9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Spare-cell clusters on a grid of this pitch in um (none when empty), of this threshold.
+export SPARE_PITCH ?=
+export SPARE_VT = L
+# Load pins given a driver of their own for a planned change (none when empty), and its cells.
+export ECO_TAP_PINS ?=
+export ECO_TAP_CELL = BUFx4_ASAP7_75t_L
+export ECO_HOOK_CELL = AOI21x1_ASAP7_75t_L
 
 # CORNERS
 # From the clock tree on, every stage times the slow and the fast corner.
@@ -62,9 +69,19 @@ export CTS_CLUSTER_SIZE = 24
 # Most registers under one unit clock gate before the gate is copied (no copies at this grade).
 export UNIT_GATE_SINKS =
 export UNIT_GATE_CELL =
+# Unit gates that drive more than the load in fF once the tree stands take the larger cell, and
+# a gate that drives buffers alone takes them onto its clock input, resized to the input buffer,
+# where its trunk leaves room (neither at this grade).
+export UNIT_GATE_LARGE_CELL =
+export UNIT_GATE_LARGE_LOAD = 10
+export UNIT_GATE_INPUT_BUFFER =
 # Domains whose controller moves to the middle of its clock pins (none at this grade).
 export CLOCK_CONTROLLER_CENTRE =
 export CLOCK_CONTROLLER_SHARE = 1.0
+# Cell of the buffers placed on a moved controller's root wire before the tree, and where they
+# stand, as shares of the wire's length from the pin (none at this grade).
+export CLOCK_ROOT_WIRE_BUFFER =
+export CLOCK_ROOT_WIRE_SHARES = 0
 export CTS_CLUSTER_DIAMETER = 40
 # Skew bound of the tree itself, in ps, below the 80 ps of the specification
 # to leave room for the macro pins and routing.

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_report.tcl
 load_corners $::env(RESULTS_DIR)/4_place.odb
 read_flow_constraints
 estimate_parasitics -placement
@@ -200,6 +201,102 @@ foreach domain $::env(CLOCK_CONTROLLER_CENTRE) {
   detailed_placement
 }
 
+# Moves a pin to another net, or off its net where none is given, past the
+# holds on its instance and on both nets.
+proc move_pin {iterm net} {
+  set held {}
+  foreach object [list [$iterm getInst] [$iterm getNet] $net] {
+    if {$object ne "" && $object ne "NULL"} {
+      lappend held $object [$object isDoNotTouch]
+      $object setDoNotTouch 0
+    }
+  }
+  $iterm disconnect
+  if {$net ne ""} {
+    $iterm connect $net
+  }
+  foreach {object hold} $held {
+    $object setDoNotTouch $hold
+  }
+}
+
+# ROOT WIRE BUFFERS
+
+# A moved controller leaves a long wire from its clock pin to its gate, which
+# the tree builder buffers differently on every build, and always behind a
+# root buffer of its own. Where CLOCK_ROOT_WIRE_BUFFER names a cell, the wire
+# gets a buffer of it at each share of its length from the pin in
+# CLOCK_ROOT_WIRE_SHARES, and the pin's net and the wire are held, so that
+# neither the builder nor repair buffers them anew. The controller's own
+# registers beside the pin then hang on a buffer of their own, and are
+# delayed to the rest of the domain once the tree stands. The wire is taken
+# to leave the west edge along the pin's row, under the macro row, and to
+# turn north in the controller's column, since a straight line from the pin
+# crosses the macros.
+if {$::env(CLOCK_ROOT_WIRE_BUFFER) ne ""} {
+  set master [[ord::get_db] findMaster $::env(CLOCK_ROOT_WIRE_BUFFER)]
+  foreach domain $::env(CLOCK_CONTROLLER_CENTRE) {
+    set port [$block findBTerm clk_$domain]
+    set port_net [$port getNet]
+    set port_box [$port getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set gate [$block findInst u_clkctl_$domain.u_gate.u_icg]
+    lassign [$gate getLocation] gate_x gate_y
+    set dx [expr {$gate_x - $port_x}]
+    set dy [expr {$gate_y - $port_y}]
+    set registers {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $gate} {
+        lappend registers $iterm
+      }
+    }
+
+    set load [$gate findITerm CLK]
+    set count 0
+    foreach share [lsort -real -decreasing $::env(CLOCK_ROOT_WIRE_SHARES)] {
+      set along [expr {$share * (abs($dx) + abs($dy))}]
+      if {$along <= abs($dx)} {
+        set x [expr {round($port_x + ($dx < 0 ? -$along : $along))}]
+        set y $port_y
+      } else {
+        set x $gate_x
+        set y [expr {round($port_y + ($dy < 0 ? abs($dx) - $along : $along - abs($dx)))}]
+      }
+      set buffer [odb::dbInst_create $block $master root_wire_buffer_${domain}_$count]
+      set net [odb::dbNet_create $block root_wire_net_${domain}_$count]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      move_pin $load $net
+      [$buffer findITerm A] connect $port_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      $net setDoNotTouch 1
+      puts [format "root wire of clk_%s buffered at (%.1f, %.1f) um, %.2f of the way from the pin" \
+        $domain [microns $x] [microns $y] $share]
+      set load [$buffer findITerm A]
+      incr count
+    }
+
+    if {[llength $registers] > 0} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]] \
+        controller_register_buffer_$domain]
+      set net [odb::dbNet_create $block controller_register_net_$domain]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+      foreach iterm $registers {
+        move_pin $iterm $net
+      }
+      $buffer setLocation $port_x $port_y
+      $buffer setPlacementStatus PLACED
+    }
+    $port_net setDoNotTouch 1
+  }
+  detailed_placement
+}
+
 # MACRO CLOCK PINS
 
 # The tree builder gives macros a tree of their own, clocked well ahead of
@@ -296,6 +393,328 @@ foreach {iterm root} $macro_clocks {
 detailed_placement
 puts "macro leaf buffers on the register tree: $hung"
 
+# BALANCE ABOVE THE GATES
+
+# The builder balances a gate whose trunk is short with a level of buffers
+# of its own below the gate, which lengthens the leaves. Where
+# UNIT_GATE_INPUT_BUFFER names a cell, a unit gate that drives clock buffers
+# alone takes them onto its clock input instead, each resized to that cell,
+# since it now drives a single pin. The move is kept only if the gate's input
+# then comes no later than the latest gate input of its domain, so the trunk
+# share does not grow. A gate that drives several buffers is copied for each
+# further one, every copy beside its buffer with the gate's enable and test
+# enable. Such a gate then drives its buffers' loads, so it takes
+# UNIT_GATE_LARGE_CELL where that is set.
+# Latest late arrival at the slow corner over the gates' clock inputs that
+# the port reaches, or nothing.
+proc latest_gate_input {port gates} {
+  set latest ""
+  foreach gate $gates {
+    set arrival [clock_arrival $port slow [plain_name $gate]/CLK]
+    if {$arrival ne "" && ($latest eq "" || [lindex $arrival 1] > $latest)} {
+      set latest [lindex $arrival 1]
+    }
+  }
+  return $latest
+}
+
+proc lift_buffers {gate buffers trunk_net input_master large_master} {
+  set block [ord::get_db_block]
+  set master [$gate getMaster]
+  set moves {}
+  set copies {}
+  set nets {}
+  set gate_net [[$gate findITerm GCLK] getNet]
+  foreach buffer [lrange $buffers 1 end] {
+    set branch_net [[$buffer findITerm Y] getNet]
+    lappend moves [list [$buffer findITerm Y] $branch_net] [list [$buffer findITerm A] $gate_net]
+    move_pin [$buffer findITerm Y] ""
+    set copy [odb::dbInst_create $block $master unit_gate_branch_[incr ::branch_count]]
+    foreach pin {ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    [$copy findITerm GCLK] connect $branch_net
+    set net [odb::dbNet_create $block unit_gate_branch_net_$::branch_count]
+    $net setSigType CLOCK
+    move_pin [$buffer findITerm A] $trunk_net
+    [$buffer findITerm Y] connect $net
+    [$copy findITerm CLK] connect $net
+    $copy setLocation {*}[$buffer getLocation]
+    $copy setPlacementStatus PLACED
+    $copy setDoNotTouch 1
+    lappend copies $copy
+    lappend nets $net
+  }
+  set buffer [lindex $buffers 0]
+  set branch_net [[$buffer findITerm Y] getNet]
+  lappend moves [list [$buffer findITerm Y] $branch_net] [list [$gate findITerm GCLK] $gate_net] \
+    [list [$buffer findITerm A] $gate_net] [list [$gate findITerm CLK] $trunk_net]
+  move_pin [$buffer findITerm Y] ""
+  move_pin [$gate findITerm GCLK] $branch_net
+  move_pin [$buffer findITerm A] $trunk_net
+  move_pin [$gate findITerm CLK] $gate_net
+  [$buffer findITerm Y] connect $gate_net
+  set place [$buffer getLocation]
+  $buffer setLocation {*}[$gate getLocation]
+  set buffer_masters [lmap inst $buffers {$inst getMaster}]
+  foreach inst $buffers {
+    $inst swapMaster $input_master
+  }
+  if {$large_master ne ""} {
+    foreach inst [concat $gate $copies] {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $large_master
+      $inst setDoNotTouch $held
+    }
+  }
+  return [list $moves $copies $nets $master $buffer $place $buffers $buffer_masters]
+}
+
+proc restore_buffers {gate lift} {
+  lassign $lift moves copies nets master buffer place buffers buffer_masters
+  $buffer setLocation {*}$place
+  foreach inst $buffers inst_master $buffer_masters {
+    $inst swapMaster $inst_master
+  }
+  foreach inst $copies {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+  incr ::branch_count -[llength $copies]
+  foreach move [lreverse $moves] {
+    move_pin {*}$move
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  set held [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  $gate swapMaster $master
+  $gate setDoNotTouch $held
+}
+
+if {$::env(UNIT_GATE_INPUT_BUFFER) ne ""} {
+  set input_master [[ord::get_db] findMaster $::env(UNIT_GATE_INPUT_BUFFER)]
+  set large_master ""
+  if {$::env(UNIT_GATE_LARGE_CELL) ne ""} {
+    set large_master [[ord::get_db] findMaster $::env(UNIT_GATE_LARGE_CELL)]
+  }
+  estimate_parasitics -placement
+  set unit_gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![regexp {^u_clkctl_} [plain_name $inst]]} {
+      lappend unit_gates $inst
+    }
+  }
+  set moved 0
+  set branches 0
+  set branch_count 0
+  foreach port {clk_smp clk_fab} {
+    set latest [latest_gate_input $port $unit_gates]
+    foreach gate $unit_gates {
+      if {[latest_gate_input $port [list $gate]] eq ""} {
+        continue
+      }
+      set buffers {}
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set buffer [$iterm getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]] || [string match macro_clock_leaf_* [$buffer getName]]} {
+          set buffers {}
+          break
+        }
+        lappend buffers $buffer
+      }
+      if {[llength $buffers] == 0} {
+        continue
+      }
+      set lift [lift_buffers $gate $buffers [[$gate findITerm CLK] getNet] $input_master $large_master]
+      estimate_parasitics -placement
+      if {[latest_gate_input $port [concat $gate [lindex $lift 1]]] > $latest} {
+        restore_buffers $gate $lift
+        continue
+      }
+      incr moved
+      incr branches [llength [lindex $lift 1]]
+    }
+  }
+  estimate_parasitics -placement
+  puts "unit gates with their balancing buffers above them: $moved, with $branches more copies"
+  detailed_placement
+}
+
+# LARGE UNIT GATES
+
+# Where UNIT_GATE_LARGE_CELL is set, a unit gate that drives more than
+# UNIT_GATE_LARGE_LOAD fF once the tree stands takes that cell, the most
+# loaded first, and keeps it only if no gate input of the domain then comes
+# later than the latest did before. The tree is not built with this cell,
+# because its clock pin loads the trunk nearly three times as much, and the
+# builder then makes a trunk some 30 ps longer.
+if {$::env(UNIT_GATE_LARGE_CELL) ne ""} {
+  estimate_parasitics -placement
+  set master [[ord::get_db] findMaster $::env(UNIT_GATE_LARGE_CELL)]
+  set unit_gates {}
+  set loaded {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [regexp {^u_clkctl_} [plain_name $inst]]} {
+      continue
+    }
+    lappend unit_gates $inst
+    set load [[sta::find_net [[[$inst findITerm GCLK] getNet] getName]] capacitance [sta::cmd_scene] max]
+    if {$load > $::env(UNIT_GATE_LARGE_LOAD) * 1e-15} {
+      lappend loaded [list $inst $load]
+    }
+  }
+  set ports {clk_smp clk_fab}
+  set latest [lmap port $ports {latest_gate_input $port $unit_gates}]
+  set count 0
+  foreach item [lsort -real -decreasing -index 1 $loaded] {
+    set inst [lindex $item 0]
+    set old_master [$inst getMaster]
+    if {$old_master eq $master} {
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    set later 0
+    foreach port $ports before $latest {
+      set after [latest_gate_input $port $unit_gates]
+      if {$before ne "" && $after > $before} {
+        set later 1
+      }
+    }
+    if {$later} {
+      $inst swapMaster $old_master
+    } else {
+      incr count
+    }
+    $inst setDoNotTouch $held
+  }
+  puts "unit gates resized to $::env(UNIT_GATE_LARGE_CELL): $count, each over $::env(UNIT_GATE_LARGE_LOAD) fF"
+  detailed_placement
+}
+
+# EARLY BRANCHES
+
+# The builder leaves a held pin net alone, and it times what branches off
+# ahead of the controller's multiplexer without the held wire, such as the
+# controller's own registers behind their buffer, or registers clocked by
+# the controller's gate alone. Those registers would see the clock up to
+# 250 ps ahead of the rest of the domain. Delay buffers go in at the head of
+# each such branch, one at a time, until the earliest late arrival of its
+# registers at the slow corner is nearest the earliest of the other
+# registers. The branch then starts where the rest of the domain does, and
+# not later, because its registers count against the ungated share.
+proc branch_sinks {iterm} {
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return [list "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+  }
+  set sinks {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set sinks [concat $sinks [branch_sinks $load]]
+    }
+  }
+  return $sinks
+}
+
+proc earliest_arrival {port pins} {
+  set late {}
+  foreach pin $pins {
+    set arrival [clock_arrival $port slow $pin]
+    if {$arrival ne ""} {
+      lappend late [lindex $arrival 1]
+    }
+  }
+  if {[llength $late] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$late]
+}
+
+if {$::env(CLOCK_ROOT_WIRE_BUFFER) ne ""} {
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+  estimate_parasitics -placement
+  set delays 0
+  foreach domain $::env(CLOCK_CONTROLLER_CENTRE) {
+    set port clk_$domain
+    set gate [$block findInst u_clkctl_$domain.u_gate.u_icg]
+    set mux [$block findInst u_clkctl_$domain.u_mux.u_mux]
+    set heads {}
+    set net [[$block findBTerm $port] getNet]
+    while {$net ne ""} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $mux} {
+          continue
+        }
+        if {[$iterm getInst] eq $gate} {
+          set next [[$gate findITerm GCLK] getNet]
+        } elseif {[string match root_wire_buffer_* [[$iterm getInst] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        } else {
+          lappend heads $iterm
+        }
+      }
+      set net $next
+    }
+
+    set branches {}
+    set early {}
+    foreach head $heads {
+      set pins [branch_sinks $head]
+      if {[lsearch -glob $pins [plain_name $mux]/*] < 0} {
+        lappend branches $head $pins
+        set early [concat $early $pins]
+      }
+    }
+    set others {}
+    foreach sink [lindex [clock_sinks $port] 0] {
+      if {[lindex $sink 0] ni $early} {
+        lappend others [lindex $sink 0]
+      }
+    }
+    set target [earliest_arrival $port $others]
+
+    foreach {head pins} $branches {
+      set earliest [earliest_arrival $port $pins]
+      set step 0.0
+      while {$earliest ne "" && $target - $earliest > $step / 2} {
+        set delay [odb::dbInst_create $block $master early_branch_delay_$delays]
+        set net [odb::dbNet_create $block early_branch_delay_net_$delays]
+        $net setSigType CLOCK
+        move_pin [$delay findITerm A] [$head getNet]
+        [$delay findITerm Y] connect $net
+        move_pin $head $net
+        $delay setLocation {*}[[$head getInst] getLocation]
+        $delay setPlacementStatus PLACED
+        $delay setDoNotTouch 1
+        estimate_parasitics -placement
+        set later [earliest_arrival $port $pins]
+        set step [expr {$later - $earliest}]
+        set earliest $later
+        incr delays
+        if {$step <= 0} {
+          break
+        }
+      }
+      puts [format "branch of %s at %s: %d registers from %.1f ps, the others from %.1f ps" $port \
+        [plain_name [$head getInst]] [llength $pins] $earliest $target]
+    }
+  }
+  puts "delay buffers on early branches: $delays"
+  detailed_placement
+}
+
 # TRUNK RULE
 
 # Nets of the tree that reach no register or macro are the trunks, routed on
@@ -323,7 +742,6 @@ foreach net [$block getNets] {
 puts "trunk nets with the double rule: $trunks"
 
 estimate_parasitics -placement
-source [file dirname [info script]]/clock_report.tcl
 write_tree_report $::env(RESULTS_DIR)/5_cts_tree.txt
 
 # REPAIR

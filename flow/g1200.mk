@@ -12,11 +12,15 @@ override SYNTH_DIR = $(GRADE_DIR)/synth
 override SYNTH_SDC = constraints/g1200/interleave_cal.sdc
 override EQUIV_DIR = $(GRADE_DIR)/equiv
 override OWN_CHECKS_DIR = $(GRADE_DIR)/checks
-override SIGNOFF_CONFIG = signoff/interleave_cal_1200.toml
+# Release 1.3 builds in a folder of its own with its own sources and configuration (GRADE_DIR,
+# GRADE_SOURCES and GRADE_CONFIG), on the grade's base.
+GRADE_CONFIG ?= signoff/interleave_cal_1200.toml
+GRADE_SOURCES ?= build/eco
+override SIGNOFF_CONFIG = $(GRADE_CONFIG)
 override DESIGN_FILE = $(GRADE_DIR)/design.json
 # The RTL is release 1.1's: main's sources with the patches of eco/, as make eco-src writes them.
-override SYNTH_DESIGN = build/eco/design.json
-OWN_RTL_ROOT = build/eco/src
+override SYNTH_DESIGN = $(GRADE_SOURCES)/design.json
+OWN_RTL_ROOT = $(GRADE_SOURCES)/src
 # The committed pin table that the grade's hand-off must equal (1.0's, but for the clock's period).
 PIN_TABLE_COMMITTED = doc/pin_table_1200.csv
 
@@ -29,3 +33,24 @@ override export UNIT_GATE_SINKS = 128
 override export UNIT_GATE_CELL = ICGx5_ASAP7_75t_SL
 override export CLOCK_CONTROLLER_CENTRE = smp
 override export CLOCK_CONTROLLER_SHARE = 0.65
+# The constraints drive the clock pin from a BUFx4, which is too weak for the 105 um root wire, so
+# the wire's one buffer stands at the pin. Its net is held, since the builder would otherwise put a
+# root buffer of its own ahead of it.
+override export CLOCK_ROOT_WIRE_BUFFER = BUFx24_ASAP7_75t_SL
+override export CLOCK_ROOT_WIRE_SHARES = 0
+# Once the tree stands, a gate whose trunk is short takes its balancing buffer onto its clock input,
+# and a gate that drives over 10 fF takes the larger cell, each only where no gate input then comes
+# later. The tree is built with ICGx5, because the larger cell's clock pin lengthens the trunk by
+# about 30 ps.
+override export UNIT_GATE_INPUT_BUFFER = BUFx6f_ASAP7_75t_SL
+override export UNIT_GATE_LARGE_CELL = ICGx8DC_ASAP7_75t_SL
+override export UNIT_GATE_LARGE_LOAD = 10
+
+# SPARE CELLS
+# From release 1.3 the grade's base holds spare-cell clusters about 20 um apart, for changes in metal alone.
+override export SPARE_PITCH = 20
+# The drop count's reset pins, where release 1.3's clear enters (scripts/spare_edits.py --taps on the
+# grade's synthesis and the patched sources' lists them). Their own driver, a buffer behind an AOI21
+# hook with tied inputs, lets the change reach them through the hook's two inputs alone.
+override export ECO_TAP_PINS = _081255_/A1 _081255_/B1 _081410_/B _081411_/B _081412_/C _081413_/C \
+  _086177_/B _086179_/A2 _086180_/A2 _086184_/A

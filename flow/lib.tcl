@@ -102,6 +102,7 @@ set nonscan_rules {
   {^u_clkctl_(smp|fab)\.} "clock controller counter or scan_en synchronizer"
   {^u_rst[^.]*\.} "reset synchronizer"
   {(^|\.)u_sync[^.]*\.} "synchronizer stage"
+  {^spare_\d+_flop$} "spare flop, off the chains until a change in metal uses it"
 }
 
 proc nonscan_reason {name} {

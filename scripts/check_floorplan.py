@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import math
 import re
 import sys
 
@@ -24,8 +25,17 @@ NONSCAN_RULES = [
     (r"^u_rst[^.]*\.", "reset synchronizer"),
     (r"(^|\.)u_sync[^.]*\.", "synchronizer stage"),
 ]
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+SPARE_NONSCAN_RULE = (r"^spare_\d+_flop$", "spare flop")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 REGISTER = re.compile(r"^(DFF|SDF)")
+SPARE_REACH_UM = 14.0
+SPARE_SAMPLE_UM = 1.0
+SPARE_ROLES = {
+    "flop": "SDFHx1", "nand_0": "NAND2x1", "nand_1": "NAND2x1", "inv_0": "INVx1", "inv_1": "INVx1",
+    "tie_lo": "TIELOx1", "nor_0": "NOR2x1", "nor_1": "NOR2x1", "aoi21": "AOI21x1", "oai21": "OAI21x1",
+    "xor": "XOR2x1", "buf_0": "BUFx2", "buf_1": "BUFx2", "tie_hi": "TIEHIx1",
+}
+CLOCK_GATES = {"smp": "u_clkctl_smp.u_gate.u_icg", "fab": "u_clkctl_fab.u_gate.u_icg"}
 
 Component = collections.namedtuple("Component", "name master x y orient status")
 Pin = collections.namedtuple("Pin", "name net layer x y use")
@@ -89,7 +99,8 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "die": None, "units": 1000.0}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "die": None, "units": 1000.0,
+              "blockages": [], "properties": {}}
     section = None
     body = []
     for line in open(path):
@@ -97,7 +108,7 @@ def read_def(path):
         if not words or words[0].startswith("#"):
             continue
         if section is None:
-            if words[0] in ("COMPONENTS", "PINS", "NETS"):
+            if words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "PROPERTYDEFINITIONS"):
                 section = words[0]
                 body = []
             elif words[0] == "UNITS":
@@ -145,6 +156,19 @@ def parse_section(design, section, body):
             name = plain(words[1])
             members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0])
             design["nets"][name] = [(plain(inst), pin) for inst, pin in members]
+        elif section == "BLOCKAGES":
+            if words[1] != "PLACEMENT" or "SOFT" in words or "PARTIAL" in words:
+                continue
+            for rect in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+                x1, y1, x2, y2 = (float(value) / scale for value in rect)
+                design["blockages"].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        elif section == "PROPERTYDEFINITIONS":
+            words = text.rstrip(" ;").split()
+            if "RANGE" in words:
+                at = words.index("RANGE")
+                del words[at:at + 3]
+            if words[0] == "DESIGN" and len(words) == 4:
+                design["properties"][words[1]] = words[3].strip('"')
 
 
 class Report:
@@ -323,14 +347,14 @@ def check_pins(report, design, hist, masters):
                      (f"; not: {high}" if high else ""))
 
 
-def nonscan_reason(name):
-    for pattern, reason in NONSCAN_RULES:
+def nonscan_reason(name, rules=NONSCAN_RULES):
+    for pattern, reason in rules:
         if re.search(pattern, name):
             return reason
     return ""
 
 
-def check_chains(report, design, masters):
+def check_chains(report, design, masters, nonscan_rules=NONSCAN_RULES):
     components = design["components"]
     nets = design["nets"]
     net_of = {}
@@ -404,7 +428,7 @@ def check_chains(report, design, masters):
     on_chain = set()
     for index, members in chains:
         on_chain.update(members)
-        listed = [inst for inst in members if nonscan_reason(inst)]
+        listed = [inst for inst in members if nonscan_reason(inst, nonscan_rules)]
         if listed:
             problems.append(f"chain {index} holds {len(listed)} flops that must stay off, such as {listed[0]}")
         domains = {domain(inst) for inst in members}
@@ -424,11 +448,173 @@ def check_chains(report, design, masters):
                  (f"; {'; '.join(problems[:4])}" if problems else ""))
 
     stray = [c.name for c in components.values() if REGISTER.match(c.master) and c.name not in on_chain
-             and not nonscan_reason(c.name)]
+             and not nonscan_reason(c.name, nonscan_rules)]
     kept_off = sum(1 for c in components.values() if REGISTER.match(c.master) and c.name not in on_chain)
+    kinds = "controller, reset, synchronizer or spare" if SPARE_NONSCAN_RULE in nonscan_rules else \
+        "controller, reset or synchronizer"
     report.check("non-scan flops listed", not stray,
-                 f"{kept_off} flops off the chains, {len(stray)} of them not controller, reset or synchronizer" +
+                 f"{kept_off} flops off the chains, {len(stray)} of them not {kinds}" +
                  (f", such as {stray[:3]}" if stray else ""))
+
+
+def spare_keepouts(design, masters, settings, hist):
+    halo = [float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split()]
+    zones = []
+    for component in design["components"].values():
+        if masters[component.master]["class"].startswith("BLOCK"):
+            box = box_of(component, masters)
+            zones.append((f"halo of {component.name}",
+                          (box[0] - halo[0], box[1] - halo[1], box[2] + halo[0], box[3] + halo[1])))
+    zones += [("placement blockage", box) for box in design["blockages"]]
+    if len(hist) == SLICES:
+        first = box_of(hist[0], masters)
+        last = box_of(hist[SLICES - 1], masters)
+        zones.append(("macro row", (first[0], first[1], last[2], last[3])))
+    return zones
+
+
+def spare_clusters(design):
+    clusters = collections.defaultdict(dict)
+    for component in design["components"].values():
+        match = re.match(r"^spare_(\d+)_(.+)$", component.name)
+        if match:
+            clusters[int(match.group(1))][match.group(2)] = component
+    return clusters
+
+
+def check_spare_reach(report, design, masters, clusters, zones, row_height):
+    centres = []
+    for cells in clusters.values():
+        boxes = [box_of(cell, masters) for cell in cells.values()]
+        centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+
+    # Sites every few rows and every few sites along a row
+    scale = design["units"]
+    bottoms = sorted({row[1] for row in design["rows"]})
+    row_stride = max(1, int(SPARE_SAMPLE_UM / row_height + 1e-9))
+    chosen = set(bottoms[::row_stride] + bottoms[-1:])
+    worst = (-1.0, None)
+    sites = 0
+    site_step = 0.0
+    for x, y, count, step in design["rows"]:
+        if y not in chosen:
+            continue
+        site_stride = max(1, int(SPARE_SAMPLE_UM * scale / step + 1e-9))
+        site_step = max(site_step, site_stride * step / scale)
+        centre_y = y / scale + row_height / 2
+        for index in sorted(set(range(0, count, site_stride)) | {count - 1}):
+            centre_x = (x + (index + 0.5) * step) / scale
+            if any(a[0] < centre_x < a[2] and a[1] < centre_y < a[3] for _, a in zones):
+                continue
+            sites += 1
+            if not centres:
+                continue
+            nearest = min((centre_x - cx) ** 2 + (centre_y - cy) ** 2 for cx, cy in centres) ** 0.5
+            if nearest > worst[0]:
+                worst = (nearest, (centre_x, centre_y))
+
+    if not centres or not sites:
+        report.check("spare reach", False, f"{len(centres)} clusters, {sites} standard-cell sites")
+        return
+    distance, (x, y) = worst
+    report.check("spare reach", distance <= SPARE_REACH_UM,
+                 f"farthest site {distance:.2f} um from a cluster centre, at ({x:.2f}, {y:.2f}) um, "
+                 f"limit {SPARE_REACH_UM:g} um; {sites} sites sampled every {row_stride * row_height:.2f} um "
+                 f"across rows and {site_step:.2f} um along them")
+
+
+def check_spare_clusters(report, masters, settings, clusters, zones, core, pitch, row_height):
+    suffix = f"_ASAP7_75t_{settings.get('SPARE_VT', 'L')}"
+    grid = math.ceil((core[2] - core[0]) / pitch) * math.ceil((core[3] - core[1]) / pitch)
+    numbers = sorted(clusters)
+    problems = []
+    if not numbers:
+        problems.append("no spare cells")
+    elif numbers != list(range(len(numbers))):
+        problems.append(f"numbered {numbers[0]} to {numbers[-1]} with gaps")
+    if len(numbers) > grid:
+        problems.append(f"more than the {grid} points of the grid")
+
+    for number in numbers:
+        name = f"spare_{number}"
+        cells = clusters[number]
+        missing = [role for role in SPARE_ROLES if role not in cells]
+        unknown = [role for role in cells if role not in SPARE_ROLES]
+        wrong = [f"{role} {cell.master}" for role, cell in cells.items()
+                 if role in SPARE_ROLES and cell.master != SPARE_ROLES[role] + suffix]
+        loose = [f"{role} {cell.status}" for role, cell in cells.items() if cell.status != "FIXED"]
+        boxes = [box_of(cell, masters) for cell in cells.values()]
+        blocked = sorted({zone for box in boxes for zone, area in zones if overlaps(box, area)})
+        bottoms = [box[1] for box in boxes]
+        if missing:
+            problems.append(f"{name} lacks {', '.join(missing)}")
+        if unknown:
+            problems.append(f"{name} has unknown cells {', '.join(unknown)}")
+        if wrong:
+            problems.append(f"{name} has {', '.join(wrong)}")
+        if loose:
+            problems.append(f"{name} not fixed: {', '.join(loose)}")
+        if blocked:
+            problems.append(f"{name} in {', '.join(blocked)}")
+        if max(bottoms) - min(bottoms) > row_height + 0.001:
+            problems.append(f"{name} spreads over more than two rows")
+
+    report.check("spare clusters", not problems,
+                 f"{len(numbers)} clusters, at most {grid} on a {pitch:g} um grid, each of {len(SPARE_ROLES)} cells "
+                 f"in two rows, fixed and clear of macros, halos and blockages" +
+                 (f"; {'; '.join(problems[:6])}" if problems else ""))
+
+
+def check_spare_domains(report, design, masters, clusters):
+    components = design["components"]
+    net_of = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            net_of[(inst, pin)] = net
+    gates = {gate: domain for domain, gate in CLOCK_GATES.items()}
+
+    # Through buffers and inverters back to a controller's gate
+    def domain(inst):
+        pin = "CLK"
+        for _ in range(16):
+            net = net_of.get((inst, pin))
+            if net is None:
+                return ""
+            driver = next(((i, p) for i, p in design["nets"][net] if i in components and
+                           masters[components[i].master]["pins"].get(p) == "OUTPUT"), None)
+            if driver is None:
+                return ""
+            if driver[0] in gates and driver[1] == "GCLK":
+                return gates[driver[0]]
+            if not PASS_THROUGH.match(components[driver[0]].master):
+                return ""
+            inst = driver[0]
+            pin = next((p for p, d in masters[components[inst].master]["pins"].items() if d == "INPUT"), None)
+        return ""
+
+    counts = collections.Counter()
+    unknown = []
+    for number in sorted(clusters):
+        flop = f"spare_{number}_flop"
+        found = domain(flop) if flop in components else ""
+        counts[found] += 1
+        if not found:
+            unknown.append(flop)
+    report.check("spare domains", counts["fab"] >= 1 and counts["smp"] >= 1 and not unknown,
+                 f"{counts['smp']} clusters on clk_smp and {counts['fab']} on clk_fab, at least one on each" +
+                 (f"; {len(unknown)} flops on neither controller's gate, such as {unknown[:3]}" if unknown else ""))
+
+
+def check_spares(report, design, masters, settings, hist, core, pitch):
+    rows = sorted({row[1] for row in design["rows"]})
+    steps = [(b - a) / design["units"] for a, b in zip(rows, rows[1:])]
+    row_height = min(steps) if steps else next(m["size"][1] for m in masters.values() if m["class"] == "CORE")
+    zones = spare_keepouts(design, masters, settings, hist)
+    clusters = spare_clusters(design)
+    check_spare_reach(report, design, masters, clusters, zones, row_height)
+    check_spare_clusters(report, masters, settings, clusters, zones, core, pitch, row_height)
+    check_spare_domains(report, design, masters, clusters)
 
 
 def check_layers(report, settings):
@@ -443,6 +629,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spare-pitch", type=float, help="check the spare-cell grid of this pitch in um")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -458,8 +645,15 @@ def main():
     hist = check_macros(report, design, masters, settings, core)
     check_keepouts(report, design, masters, settings, hist)
     check_pins(report, design, hist, masters)
-    check_chains(report, design, masters)
+
+    # A DEF may carry its own pitch as the design property SPARE_PITCH, which
+    # the option overrides.
+    pitch = args.spare_pitch or float(design["properties"].get("SPARE_PITCH", 0))
+    nonscan_rules = NONSCAN_RULES + [SPARE_NONSCAN_RULE] if pitch else NONSCAN_RULES
+    check_chains(report, design, masters, nonscan_rules)
     check_layers(report, settings)
+    if pitch:
+        check_spares(report, design, masters, settings, hist, core, pitch)
     print(f"{report.failures} failed" if report.failures else "floorplan and scan rules hold")
     return 1 if report.failures else 0
 

@@ -17,7 +17,9 @@ SIMULATE = tools/simulate.sh
 MACRO_MODELS = models/fakeregfile_64x64.sv models/fakeram7_64x256.sv
 SIM_ARGUMENTS = $(foreach lib,$(LIB_FILES),--liberty $(lib)) $(foreach model,$(MACRO_MODELS),--model $(model)) \
   --simulate $(SIMULATE)
-SCAN_CHECK = python3 scripts/scan_shift.py $(SIM_ARGUMENTS) --bench tests/scan_shift_tb.sv
+# A layout with spare cells lists them, and their flops stand off the chains.
+OWN_SPARES ?= $(if $(SPARE_PITCH),$(RESULTS_DIR)/4_place_spares.txt)
+SCAN_CHECK = python3 scripts/scan_shift.py $(SIM_ARGUMENTS) --bench tests/scan_shift_tb.sv $(if $(OWN_SPARES),--spares $(OWN_SPARES))
 CLOCK_CHECK = python3 scripts/clock_pulses.py $(SIM_ARGUMENTS) --design $(DESIGN_FILE) --bench tests/clock_controller_tb.sv
 UNKNOWN_CHECK = python3 scripts/unknown_outputs.py $(SIM_ARGUMENTS) --design $(DESIGN_FILE) --bench tests/unknown_outputs_tb.sv
 TARGET_CHECK = python3 scripts/check_targets.py --synth $(OWN_SYNTH)

@@ -31,6 +31,7 @@ def read_chains(path):
 def main():
     parser = argparse.ArgumentParser(description="Shifts a pattern through every scan chain of a netlist and compares it at scan_out.")
     parser.add_argument("--chains", required=True, help="chain list: number, domain, length, first and last flop")
+    parser.add_argument("--spares", help="spare-cell list of the layout, whose flops stand off the chains")
     gate_sim.add_arguments(parser)
     arguments = parser.parse_args()
 
@@ -42,11 +43,24 @@ def main():
         print(f"FAIL input: {error}")
         return 1
 
-    # Every scan flop of the netlist must stand on a chain.
-    scan_flops = len(SCAN_FLOP.findall(open(netlist).read()))
+    # Every scan flop of the netlist must stand on a chain, but the spares'.
+    text = open(netlist).read()
+    scan_flops = len(SCAN_FLOP.findall(text))
+    spares = []
+    if arguments.spares:
+        with open(arguments.spares) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            for line in handle:
+                cells = dict(zip(header, line.rstrip("\n").split("\t")))["cells"].split(",")
+                spares += [cell for cell in cells if cell.endswith("_flop")]
+        missing = [name for name in spares if not re.search(rf"\bSDFH\w*\s+{re.escape(name)}\s*\(", text)]
+        if missing or not spares:
+            print(f"FAIL spares: {len(spares)} spare flops listed, {len(missing)} of them not a scan flop of the netlist")
+            failures.append("spares")
     on_chains = sum(lengths.values())
-    print(f"{'PASS' if scan_flops == on_chains else 'FAIL'} flops: {scan_flops} scan flops in the netlist, {on_chains} on the chains")
-    if scan_flops != on_chains:
+    print(f"{'PASS' if scan_flops == on_chains + len(spares) else 'FAIL'} flops: {scan_flops} scan flops in the netlist, "
+          f"{on_chains} on the chains, {len(spares)} spare flops off them")
+    if scan_flops != on_chains + len(spares):
         failures.append("flops")
 
     # SIMULATION
