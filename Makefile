@@ -225,10 +225,11 @@ inspect:
 # Every level is built again from the sources, to GDS and the hand-off
 # views, before the sign-off command and the project's own checks run.
 # Both run whatever the other gives, and the target fails if either does.
-# Release 1.1 is then built on the new 1.0 database, and the 1.2 GHz grade from
-# the 1.1 sources, and each is judged the same way.
+# Release 1.1 is then built on the new 1.0 database, the 1.2 GHz grade's base
+# with spare cells from the 1.1 sources, and release 1.3 on the base's
+# database, and each is judged the same way.
 signoff:
-	rm -rf $(RESULTS_DIR) $(SYNTH_DIR) $(ECO_DIR) build/g1200
+	rm -rf $(RESULTS_DIR) $(SYNTH_DIR) $(ECO_DIR) build/g1200 $(ECO13_SOURCES) $(ECO13_DIR)
 	$(MAKE) gds handoff
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
@@ -238,6 +239,9 @@ signoff:
 	$(MAKE) g1200-release || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_1200.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) g1200-own-checks || status=1; \
+	$(MAKE) eco13-release || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_1200_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco13-own-checks || status=1; \
 	exit $$status
 
 # RELEASE 1.1: FUNCTIONAL ECO
@@ -248,7 +252,7 @@ signoff:
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_FLOW = $(ECO_DIR)/flow
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/fit_window_reset.patch
 ECO_COPIED = rtl models model tb tests design.json doc
 ECO_SOURCES = $(shell git ls-files $(ECO_COPIED) 2> /dev/null || find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -289,8 +293,6 @@ $(ECO_ODB): $(ECO_STAMPS)/eco_function.sha256
 	  $(PNR) -exit flow/eco_function.tcl > $(ECO_FLOW)/logs/5_eco_function.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/5_eco_function.log; exit 1; }
 	@grep -h '^STAGE\|^TIMING\|^ECO' $(ECO_FLOW)/logs/5_eco_function.log
-
--include tools/eco.mk
 
 eco-src: $(ECO_DIR)/design.json
 eco-synth: $(ECO_SYNTH)
@@ -341,18 +343,100 @@ $(DESIGN_FILE): $(SYNTH_DESIGN) scripts/grade_design.py
 grade-design: $(DESIGN_FILE)
 endif
 
+# RELEASE 1.3: SPARE CELLS AND A METAL-ONLY CHANGE
+# The grade's build (make g1200-release) is release 1.3's base, with spare clusters in its base
+# layers. The drop-count clear of eco/drop_count_clear.patch, applied after release 1.1's patch to a
+# copy of the sources, is mapped onto the base's spares and routed on the lower layers alone, every
+# other wire held. Its final database, GDS and views come from the grade's rules in build/eco13.
+ECO13_SOURCES = build/eco13src
+ECO13_PATCHES = eco/fit_window_reset.patch eco/drop_count_clear.patch
+ECO13_DIR = build/eco13
+ECO13_FLOW = $(ECO13_DIR)/flow
+ECO13_STAMPS = $(ECO13_DIR)/stamps
+ECO13_SYNTH = $(ECO13_DIR)/synth/$(DESIGN_TOP).v
+ECO13_CHANGED = $(ECO13_DIR)/changed_registers.txt
+ECO13_EDITS = $(ECO13_DIR)/edits.txt
+ECO13_ODB = $(ECO13_FLOW)/5_eco_spare.odb
+BASE13_RESULTS := build/g1200/flow
+BASE13_SYNTH := build/g1200/synth/$(DESIGN_TOP).v
+ECO13_GRADE = GRADE=1200 GRADE_DIR=$(ECO13_DIR) GRADE_SOURCES=$(ECO13_SOURCES) \
+  GRADE_CONFIG=signoff/$(DESIGN_NAME)_1200_eco.toml
+export ECO_ROUTE_LAYERS = M2-M4
+
+.PHONY: eco13-src eco13-synth eco13-edits eco13-layout eco13-release eco13-own-checks eco13-model eco13-mutants
+
+# These rules belong to the top level: a grade's own make takes their results as files.
+ifeq ($(GRADE),)
+$(eval $(call stamp,eco13_src,$(ECO13_PATCHES) $(ECO_SOURCES) scripts/eco_design.py,,$(ECO13_STAMPS)))
+
+$(ECO13_SOURCES)/design.json: $(ECO13_STAMPS)/eco13_src.sha256
+	rm -rf $(ECO13_SOURCES) && mkdir -p $(ECO13_SOURCES)/src
+	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO13_SOURCES)/src
+	for file in $(ECO13_PATCHES); do patch -s -p1 -d $(ECO13_SOURCES)/src < $$file || exit 1; done
+	python3 scripts/eco_design.py $(ECO13_SOURCES)/src/design.json --root $(ECO13_SOURCES)/src --output $@
+
+$(ECO13_SYNTH): $(ECO13_SOURCES)/design.json
+	$(MAKE) --no-print-directory $(ECO13_GRADE) synth
+
+# The reset pins that move, the new logic and the spares that build it (scripts/spare_edits.py).
+$(ECO13_EDITS): $(ECO13_CHANGED) $(ECO13_SYNTH) $(BASE13_SYNTH) $(BASE13_RESULTS)/6_final.def scripts/spare_edits.py scripts/netlist_cones.py
+	python3 scripts/spare_edits.py --old $(BASE13_SYNTH) --new $(ECO13_SYNTH) --changed $(ECO13_CHANGED) \
+	  $(foreach lib,$(filter-out %SEQ_%,$(LIB_FILES)),--liberty $(lib)) --layout $(BASE13_RESULTS)/6_final.def \
+	  --spares $(BASE13_RESULTS)/4_place_spares.txt --output $@ | tee $(ECO13_DIR)/edits.log
+
+$(eval $(call stamp,eco13_spare,$(BASE13_RESULTS)/6_final.odb $(ECO13_EDITS) flow/lib.tcl flow/eco_spare.tcl flow/eco_route.tcl scripts/splice_routes.py,$(ROUTE_VARS) ECO_ROUTE_LAYERS,$(ECO13_STAMPS)))
+
+$(ECO13_ODB): $(ECO13_STAMPS)/eco13_spare.sha256
+	@mkdir -p $(ECO13_FLOW)/logs
+	ECO_START_ODB=$(BASE13_RESULTS)/6_final.odb ECO_EDITS=$(ECO13_EDITS) RESULTS_DIR=$(ECO13_FLOW) \
+	  $(PNR) -exit flow/eco_spare.tcl > $(ECO13_FLOW)/logs/5_eco_edits.log 2>&1 || { tail -20 $(ECO13_FLOW)/logs/5_eco_edits.log; exit 1; }
+	@grep -h '^STAGE\|^ECO' $(ECO13_FLOW)/logs/5_eco_edits.log
+	RESULTS_DIR=$(ECO13_FLOW) $(PNR) -exit flow/eco_route.tcl > $(ECO13_FLOW)/logs/5_eco_route.log 2>&1 \
+	  || { tail -20 $(ECO13_FLOW)/logs/5_eco_route.log; exit 1; }
+	@grep -h '^ECO\|DRT-0199' $(ECO13_FLOW)/logs/5_eco_route.log | tail -3
+	python3 scripts/splice_routes.py $(ECO13_FLOW)/5_eco_edits.def $(ECO13_FLOW)/5_eco_scratch.def \
+	  --nets $(ECO13_FLOW)/eco_nets.txt --branches $(ECO13_FLOW)/eco_branches.txt --output $(ECO13_FLOW)/5_eco_spare.def
+	RESULTS_DIR=$(ECO13_FLOW) $(PNR) -exit flow/eco_load.tcl > $(ECO13_FLOW)/logs/5_eco_load.log 2>&1 \
+	  || { tail -20 $(ECO13_FLOW)/logs/5_eco_load.log; exit 1; }
+	@grep -h '^STAGE' $(ECO13_FLOW)/logs/5_eco_load.log
+endif
+
+eco13-src: $(ECO13_SOURCES)/design.json
+eco13-synth: $(ECO13_SYNTH)
+eco13-edits: $(ECO13_EDITS)
+eco13-layout: $(ECO13_ODB)
+
+eco13-release: $(ECO13_ODB)
+	$(MAKE) --no-print-directory $(ECO13_GRADE) ROUTED_ODB=$(ECO13_ODB) release
+
+eco13-own-checks: eco13-release
+	$(MAKE) --no-print-directory $(ECO13_GRADE) ROUTED_ODB=$(ECO13_ODB) own-checks \
+	  OWN_START_ODB=$(BASE13_RESULTS)/2_scan.odb OWN_CHAINS=$(BASE13_RESULTS)/4_place_chains.txt \
+	  OWN_SPARES=$(BASE13_RESULTS)/4_place_spares.txt
+
+eco13-model: $(ECO13_SOURCES)/design.json
+	cd $(ECO13_SOURCES)/src && python3 -m pytest -q -p no:cacheprovider model
+
+# The bench must catch each hand-made mutant of the new decode (tests/cases/drop_clear_*.sed).
+eco13-mutants: $(ECO13_SOURCES)/design.json
+	PERIOD_NS=$(G1200_PERIOD_NS) scripts/drop_clear_mutants.sh $(ECO13_SOURCES)/src $(ECO13_DIR)/mutants
+
+# The synthesis of 1.1 and the equivalence checker's comparisons for 1.1 and 1.3.
+-include tools/eco.mk
+
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off command's lock, design, bench, mutant and coverage checks
 # (coverage since the RTL freeze), release 1.1's patch with its model tests and bench, the flow
 # through global placement with its guard, the placed netlist proved equal to the RTL, the early
 # sign-off of the placed layout and the floorplan check; and for the 1.2 GHz grade its lock, design
-# and bench checks, its flow through global placement with the guard, the floorplan check and the
-# early sign-off of its placed layout. Every step runs, and the last line counts them.
+# and bench checks, its flow through global placement (spare cells included) with the guard, the
+# floorplan check and the early sign-off of its placed layout; and release 1.3's patch, bench and
+# hand-made mutants. Every step runs, and the last line counts them.
 CI_STEPS = ci-model ci-signoff ci-eco guard guard-bad equiv-layout ci-early check-floorplan \
-  ci-g1200 g1200-guard g1200-check-floorplan g1200-ci-early
+  ci-g1200 g1200-guard g1200-check-floorplan g1200-ci-early ci-eco13
 CI_ONLY = lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-signoff ci-eco ci-early ci-g1200
+.PHONY: ci ci-model ci-signoff ci-eco ci-early ci-g1200 ci-eco13
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -377,6 +461,14 @@ ci-eco: $(ECO_DIR)/design.json
 ci-g1200: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory GRADE=1200 grade-design
 	signoff run signoff/$(DESIGN_NAME)_1200.toml --only lock,design,bench -j 8 --out build/signoff/ci-g1200
+
+# Release 1.3's patch must apply after 1.1's, its model tests and bench pass at the grade's period,
+# and the bench must catch each hand-made mutant of the new decode.
+ci-eco13: $(ECO13_SOURCES)/design.json
+	$(MAKE) --no-print-directory eco13-model
+	$(MAKE) --no-print-directory $(ECO13_GRADE) grade-design
+	signoff run signoff/$(DESIGN_NAME)_1200_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci-eco13
+	$(MAKE) --no-print-directory eco13-mutants
 
 ci-early: $(RESULTS_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def -j 8 --out build/signoff/ci-early$(GRADE)
