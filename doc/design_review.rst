@@ -138,3 +138,68 @@ gives the outcome of each row.
      - low
      - The divider is closed with cells. Useful skew is used only at endpoints that end a single stage.
      - The divider rows of ``runs/11_grade_1200.rst``.
+
+Release 1.3
+-----------
+
+Release 1.3 lays out the 1.2 GHz grade again with spare-cell clusters in its base layers, and then changes that base in
+metal alone so that a STATUS write in the idle state clears the drop count. Each row below is a case that breaks the
+release's plan, worked against the grade's layout, release 1.1's ECO and the sign-off command's help. The release's record,
+``runs/12_release_1_3.rst``, gives the outcome of each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 28 33
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The ``[frozen]`` table kept placement, clock tree, ports, pins, pin order and outline, but not the base layers.
+       Placement and the cell figures compare only cells with signal pins, so fill, taps and decaps go unjudged: release
+       1.1's ECO removed 31 fill cells and added 36, and its ``frozen`` check passed. Holding the router's layers (M2 to M7)
+       would fail a correct change, because every via to a spare's M1 pin draws an M1 enclosure.
+     - high
+     - ``keep`` includes ``base_layers``, and the ``layers`` key holds every layer that the change does not use. The change
+       aims at M1 to M4 and their vias. The four cell goals stay at zero, and the project adds no layer comparison of its
+       own.
+     - Release 1.3's ``frozen`` check in the release run, with ``base_layers`` kept and the ``layers`` key set.
+   * - S2
+     - The plan counted 4 to 12 gates for the change, but the next state of every drop-count bit changes. Moving each
+       replaced gate's loads to a spare takes a new driver per bit, and two gates wherever the complement net is missing,
+       about 18 gates from four clusters. The cluster mix and the bound on rerouted nets would have rested on a count
+       wrong by up to a factor of two.
+     - high
+     - The clear enters through the reset. Where the synchronized reset is an input of its own in the drop count's logic,
+       that pin moves to one new net carrying reset or clear, and the clear decode takes a few gates from the nearest
+       cluster. The count is confirmed on the base netlist (below), and the bound on rerouted nets is set from it.
+     - The ECO stage's edit list and the ``frozen`` figures of the release run (no cell added, removed, resized or moved,
+       rerouted nets within the bound), and the bench's clear cases on the final netlist.
+   * - S3
+     - Listing the spares' constant outputs and open pins under ``[[allow]]`` matches nothing, because in the ``structure``
+       check those items name ports of the block, and an entry that matches nothing fails. Both the base and release 1.3
+       would fail.
+     - low
+     - Nothing is listed for the spares.
+     - The ``structure`` check of the base and of release 1.3 in the release run.
+   * - S4
+     - Plain spare flops on the clk_smp root serve only ungated clk_smp logic. The link registers of the east column are on
+       clk_fab, a register of a gated unit would see the free-running root, and a used plain flop is a register off the
+       chains, which breaks full scan.
+     - low
+     - Every spare flop is the chains' scan flop type with its scan enable on ``scan_en``, and the clusters beside the link
+       logic carry a clk_fab flop. A change that uses a spare flop stitches it into the nearest chain of its domain in the
+       same metal change, and a gated unit's register takes its enable as a data mux.
+     - Scan shift through every chain on release 1.3's layout (own checks), and the floorplan check's spare grid
+       by domain.
+
+We checked the counts of S2 on the grade's synthesis before the spares were sized (``scripts/spare_edits.py --taps``).
+The synchronized reset enters the drop count's cone at 10 pins of 10 gates, not at the last gate of each of the 8 bits.
+Those pins sit on two buffered copies of the reset, whose wires reach M6 and M7, so moving the pins would reroute them and
+change the layers that the change must hold. The base therefore gives the 10 pins a driver of their own, a buffer behind
+an AOI21 hook whose B input is the reset and whose A inputs are tied low. The clear then takes 3 spare gates (2 NAND2 and
+1 NOR2) into the hook's two A inputs, and every input it needs is a net that the base already has: the address 3 decode,
+execute, idle and two partial decodes of the opcode. The bound of 11 rerouted nets in release 1.3's goals is the count of
+that edit list.

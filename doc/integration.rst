@@ -260,19 +260,26 @@ Views
 ``make gds handoff`` writes the views, the GDS into ``build/flow`` and the rest into ``build/flow/handoff``. Each release
 has views of its own, judged by its own sign-off configuration:
 
-======= ========= ================================ ============================ ==========================
-Release clk_smp   Written by                       Views                        Committed pin table
-======= ========= ================================ ============================ ==========================
-1.0     1.125 GHz ``make gds handoff``             ``build/flow/handoff``       ``doc/pin_table.csv``
-1.1     1.125 GHz ``make eco-release``             ``build/eco/flow/handoff``   ``doc/pin_table.csv``
-1.2     1.2 GHz   ``make g1200-gds g1200-handoff`` ``build/g1200/flow/handoff`` ``doc/pin_table_1200.csv``
-======= ========= ================================ ============================ ==========================
+======= ========= =============================== ============================ ==========================
+Release clk_smp   Written by                      Views                        Committed pin table
+======= ========= =============================== ============================ ==========================
+1.0     1.125 GHz ``make gds handoff``            ``build/flow/handoff``       ``doc/pin_table.csv``
+1.1     1.125 GHz ``make eco-release``            ``build/eco/flow/handoff``   ``doc/pin_table.csv``
+1.2     1.2 GHz   ``make g1200-release``, 11b9a17 ``build/g1200/flow/handoff`` ``doc/pin_table_1200.csv``
+1.3     1.2 GHz   ``make eco13-release``          ``build/eco13/flow/handoff`` ``doc/pin_table_1200.csv``
+======= ========= =============================== ============================ ==========================
 
 Release 1.2 is the 1.2 GHz speed grade, the sources of 1.1 laid out again with clk_smp at 833.333 ps in the outline and pin
 places of 1.0. Its constraints, Liberty and SPEF hold only for that grade, and its GDS lies in ``build/g1200/flow``. Its pin
 table must equal 1.0's in every port's direction, edge, layer, centre and width, and differ only in the clk_smp period, which
 ``make g1200-pin-table-grade`` checks. The rest of this section describes the views of 1.0, and those of the other releases
 are written and checked the same way.
+
+Release 1.3 is the grade's base with spare-cell clusters, changed in metal alone so that a STATUS write in idle clears the
+drop count. Its views replace 1.2's for every chip that takes the new rule. From release 1.3 on, ``make g1200-release``
+builds the base with spares in ``build/g1200``, whose views carry the old rule and are not a release of their own. The
+views of release 1.2 as signed off, without spares, come only from a checkout of its commit ``11b9a17``. The ports, pins
+and timing budgets of 1.2 and 1.3 are the same, so a chip that places either needs no change but the views.
 
 The Liberty and SPEF of each corner come from a session of their own with only that corner loaded, so every arc carries that
 corner's delays alone. The SRAM macros have only a typical Liberty view, so every figure that rests on them, the block's own
