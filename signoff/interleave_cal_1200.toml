@@ -1,9 +1,10 @@
 include = ["signoff/interleave_cal_1200.limits.toml", "signoff/interleave_cal.common.toml"]
 design = "build/g1200/design.json"
 
-# RELEASE 1.2: THE 1.2 GHZ GRADE
+# THE 1.2 GHZ GRADE: RELEASE 1.3'S BASE
 # Release 1.1's sources, bench and cases, laid out anew with clk_smp at 833.333 ps in the outline
-# and pin order of release 1.0 (make g1200-gds g1200-handoff).
+# and pin order of release 1.0, with spare-cell clusters and the drop count's reset hook in its base
+# layers (make g1200-release).
 [files]
 synth = "build/g1200/synth/interleave_cal.v"
 def = "build/g1200/flow/6_final.def"

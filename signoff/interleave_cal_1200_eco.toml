@@ -61,3 +61,15 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 11
+
+# The base signed off with 25.3 ps of setup slack (func, SS) and 9.2 ps of hold slack (FF). The
+# change adds paths of a few gates and up to 21 um of wire into the drop count's reset pins, which
+# have hundreds of ps to spare, and holds every other wire, so only coupling beside the new wires can
+# move the worst paths. We allow 5 ps, less than one inverter at SS.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0203
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0042
