@@ -23,6 +23,8 @@ Run Record                                  Stage        WNS    TNS    Hold   Ov
 14  11_grade_1200, B: grade synthesis       sign-off     27.0   0      10.1   0         0     8,630     57,489
 15  11_grade_1200, D: planned tree          sign-off     28.5   0      9.7    0         0     8,709     57,882
 16  11_grade_1200, release 11b9a17          sign-off     28.5   0      9.7    0         0     8,709     57,882
+17  12_release_1_3, trial of the base       sign-off     25.3   0      9.2    1         0     8,843     59,148
+18  12_release_1_3, release 371cb3a         sign-off     25.3   0      9.2    1         0     8,843     59,148
 === ======================================= ============ ====== ====== ====== ========= ===== ========= ================
 
 Synthesis slack is the synthesis tool's estimate with a layout model. Run 4 is the tree before timing repair; hold was then
@@ -43,3 +45,11 @@ same DEF. Both passed every check but the record, which had no row for the grade
 SIGNOFF_ARGS="--record -j 10"`` from a clean checkout of the release ``11b9a17``, which built 1.0, 1.1 and the grade and
 gave SIGNOFF PASS for each (29, 30 and 29 passed). Its row gives the grade; 1.0 and 1.1 had run 12's figures to the last
 digit. All three are recorded in ``runs/signoff.csv``, with ``--release`` on its build.
+
+Runs 17 and 18 are at 833.333 ps with spare cells in the grade's base. Run 17 is the sign-off command on the base and on
+release 1.3 built on it, in the main checkout, before the slack goals of 1.3 were set from it: both passed every check
+but 1.3's record, which had no row yet. Run 18 is ``make signoff SIGNOFF_ARGS="--record -j 14"`` from a clean checkout
+of the release ``371cb3a``, which built 1.0, 1.1, the base and 1.3 on the base's database, with ``--release`` on its
+build. Its row gives release 1.3, whose slack and cells equal the base's. The overflow is the base's repaired global
+route; detailed routing is clean.
+
