@@ -417,6 +417,12 @@ eco13-own-checks: eco13-release
 eco13-model: $(ECO13_SOURCES)/design.json
 	cd $(ECO13_SOURCES)/src && python3 -m pytest -q -p no:cacheprovider model
 
+# The README's picture: release 1.3's routed layout, 640 pixels across.
+.PHONY: eco13-picture
+eco13-picture: $(ECO13_ODB)
+	$(MAKE) --no-print-directory $(ECO13_GRADE) ROUTED_ODB=$(ECO13_ODB) $(ECO13_FLOW)/6_final.png
+	convert $(ECO13_FLOW)/6_final.png -resize 640x -colors 256 doc/layout_1300.png
+
 # The bench must catch each hand-made mutant of the new decode (tests/cases/drop_clear_*.sed).
 eco13-mutants: $(ECO13_SOURCES)/design.json
 	PERIOD_NS=$(G1200_PERIOD_NS) scripts/drop_clear_mutants.sh $(ECO13_SOURCES)/src $(ECO13_DIR)/mutants
