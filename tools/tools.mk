@@ -80,10 +80,11 @@ equiv-layout: $(SYNTH_NETLIST_FILES) $(LAYOUT_NETLIST)
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 
 # PLACED DESIGN GUARD
-# flow/guard.tcl stops on unconstrained endpoints, illegal macros and unconnected supplies. A
-# constraint that names nothing is only a warning of the layout tool (STA-0349, and STA-0471 for an
-# exception left empty), so its log is read for those too. guard-bad runs the same on the placed
-# design with tests/cases/guard_unmatched.sdc, and must fail.
+# flow/guard.tcl stops on unconstrained endpoints, bounds that time no path, illegal macros and
+# unconnected supplies. A constraint that names nothing is only a warning of the layout tool
+# (STA-0349, and STA-0471 for an exception left empty), so its log is read for those too. guard-bad
+# runs the same on the placed design with tests/cases/guard_unmatched.sdc and with
+# tests/cases/guard_unbound.sdc, and each must fail for its own reason.
 .PHONY: guard guard-bad
 define run_guard
 	SDC_FILE=$(1) $(PNR) -exit flow/guard.tcl > $(2) 2>&1 || { grep -h '^GUARD\|^Error' $(2); exit 1; }
@@ -98,7 +99,13 @@ guard-bad: place
 	@$(MAKE) -s guard-run-bad > $(LOGS)/4_place_guard_bad.out 2>&1 && { echo "guard accepted tests/cases/guard_unmatched.sdc"; exit 1; } || true
 	@grep -q 'GUARD constraints name objects that do not exist' $(LOGS)/4_place_guard_bad.out
 	@echo "guard rejects tests/cases/guard_unmatched.sdc"
+	@$(MAKE) -s guard-run-unbound > $(LOGS)/4_place_guard_unbound.out 2>&1 && { echo "guard accepted tests/cases/guard_unbound.sdc"; exit 1; } || true
+	@grep -q 'GUARD timing: set_max_delay 400 times no path' $(LOGS)/4_place_guard_unbound.out
+	@echo "guard rejects tests/cases/guard_unbound.sdc"
 
-.PHONY: guard-run-bad
+.PHONY: guard-run-bad guard-run-unbound
 guard-run-bad:
 	$(call run_guard,tests/cases/guard_unmatched.sdc,$(LOGS)/4_place_guard_bad.log)
+
+guard-run-unbound:
+	$(call run_guard,tests/cases/guard_unbound.sdc,$(LOGS)/4_place_guard_unbound.log)
