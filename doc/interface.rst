@@ -34,8 +34,9 @@ scan_in        in    16     scan_clk   chain inputs, 14 in clk_smp and 2 in clk_
 scan_out       out   16     scan_clk   chain outputs
 ============== ===== ====== ========== ====================================================
 
-A link beat transfers at a rising edge of clk_fab where valid and ready are both high. ``in_ready``, ``out_valid`` and
-``out_data`` come straight from flops. ``out_ready`` is not registered: it loads the output register in the same cycle, so the
+A link beat transfers at a rising edge of clk_fab where valid and ready are both high. ``out_valid`` and ``out_data`` hold
+until the word is taken, and ``in_valid`` may fall without a transfer. ``in_ready``, ``out_valid`` and ``out_data`` come
+straight from flops. ``out_ready`` is not registered: it loads the output register in the same cycle, so the
 outbound link can take one word every clk_fab cycle. The input delays are 355 ps for the tap and 450 ps for the links, and the
 output delay of the links is 450 ps, all from the clock at the block's registers.
 
@@ -61,14 +62,16 @@ Bits      Field
 [31:0]    data
 ========= ===============================
 
-Commands are executed in the order they arrive.
+Commands are executed in the order they arrive. A command with none waiting ahead of it is executed at the fourth clk_smp
+edge after the clk_fab edge that writes it into the inbound FIFO, or the fifth when a synchronizer stage samples the pointer
+as it changes.
 
 ====== ======== ==============================================================================================
 Opcode Command  Outcome
 ====== ======== ==============================================================================================
 0x1    write    In the idle state, to address 0x00 to 0x02: the register is written. Otherwise dropped.
-0x2    read     Always served: a reply word with the register's value at the time the command is decoded.
-                An unmapped address replies with data 0.
+0x2    read     Always served: a reply word with the register's value when the read is executed, which for a
+                read that waits is when the reply slot frees. An unmapped address replies with data 0.
 0x3    run      In the idle state: a run starts. Otherwise dropped.
 0x4    abort    Outside the idle state: the run ends at once and an ABORTED status word is sent. In idle: dropped.
 0x5    status   Always served: a status word with cause REQUESTED.
@@ -130,7 +133,7 @@ Address Name          Access Reset        Fields
 0x00    SLICE_MASK    RW     0x00000000   [11:0] a 1 masks slice s
 0x01    SAMPLE_COUNT  RW     0x00001000   [31:0] tap cycles with tap_valid to accumulate
 0x02    FIT_WINDOW    RW     0x0000FE00   [7:0] lowest code, [15:8] highest code of the fit
-0x03    STATUS        RO                  [1:0] state, [15:4] saturation flags of slices 0..11,
+0x03    STATUS        RO     0x00000000   [1:0] state, [15:4] saturation flags of slices 0..11,
                                           [23:16] drop count
 0x04    RUN_COUNT     RO     0x00000000   [15:0] runs completed with DONE, wrapping
 ======= ============= ====== ============ ============================================================
@@ -163,7 +166,7 @@ Type Word      Fields
 ==== ========= ====================================================================================================
 
 Header flags: bit 0 SATURATED (a bin of this slice reached 65535), bit 1 DEGENERATE (the window holds fewer than two
-codes with samples, so offset and gain are 0), bit 2 GAIN_CLAMP, bit 3 OFFSET_CLAMP. Status causes: 0 RESET, 1 DONE,
+codes with samples, so offset and gain are 0), bit 2 GAIN_CLAMP, bit 3 OFFSET_CLAMP. Flag bits 4 to 7 are 0. Status causes: 0 RESET, 1 DONE,
 2 ABORTED, 3 REQUESTED.
 
 A table packet is one header and 64 residual words, and nothing is sent inside it. Tables leave in pass order: with G = 12 /
@@ -177,7 +180,8 @@ Where words meet at a packet boundary they go in this order:
 #. the waiting reply or REQUESTED status,
 #. the next table.
 
-An abort cuts the table being sent. The words already queued still leave, and the ABORTED status word follows them. The first
+An abort cuts the table being sent. The words queued when the abort is executed still leave, and the ABORTED status word
+follows them. The first
 word after either reset is a RESET status word. The DONE status word follows the last table of a run.
 
 Number formats
@@ -190,7 +194,7 @@ Histogram
 
 Ensemble
     E[b] is the sum of H_s[b] over the unmasked slices (20 bits). C[b] is the sum of E[k] for k = 0..b (28 bits).
-    M is the number of unmasked slices.
+    M is the number of unmasked slices, 12 when none is masked.
 
 Slice cumulative
     Cs[b] is the sum of H_s[k] for k = 0..b (24 bits).
@@ -204,7 +208,8 @@ Fit
     Sx, Sxx, Se and Sxe are the sums of x, x*x, e and x*e. D = n * Sxx - Sx * Sx. Where D <= 0, gain and offset are 0 and
     DEGENERATE is set. Otherwise gain = (n * Sxe - Sx * Se) * 1024 / D and offset = (Sxx * Se - Sx * Sxe) / D, both
     truncated toward zero. Gain is clamped to [-8388607, 8388607] in units of 1/65536 LSB per code, with GAIN_CLAMP.
-    Offset is clamped to [-32767, 32767] in 1/64 LSB, with OFFSET_CLAMP, and is the line's value at code 128.
+    Offset is clamped to [-32767, 32767] in 1/64 LSB, with OFFSET_CLAMP, and is the line's value at code 128. A window
+    whose lowest code is above its highest holds no code.
 
 Residual
     r_s[b] is 0 for an empty code. Otherwise L = offset * 1024 + gain * x and r_s[b] = e_s[b] - floor(L / 1024), clamped
@@ -220,8 +225,11 @@ Run
 
 A run command starts a run, which passes through three phases:
 
-#. Clear: all 12 histogram memories are written with zeros in 64 cycles, and the saturation flags are cleared.
+#. Clear: all 12 histogram memories are written with zeros in 64 cycles, and the saturation flags are cleared. A read
+   early in the clear phase can still show the previous run's saturation flags.
 #. Accumulate: the block counts ``SAMPLE_COUNT`` valid tap cycles. With ``SAMPLE_COUNT`` at 0 it goes straight on.
+   Counting starts with the tap cycle captured 67 clk_smp edges after the run command is executed, or up to 8 edges later
+   when an abort came within 8 cycles before it.
 #. Calibrate: the ensemble pass, then G interpolation passes, with the fits and tables overlapped. A pass may start only
    when the fit solver has taken every sum that the pass will overwrite, so a stalled outbound link slows the run and
    never corrupts it.
@@ -245,8 +253,9 @@ What a reset does, from the falling pin:
    (six clk_smp periods) after the pin falls, after the links have closed.
 #. A run in progress ends without a status word of its own, a table packet in flight is cut, and words still in the link
    FIFOs are lost. Registers return to their reset values and the drop count to 0.
-#. When both pins are high again, each domain leaves reset on its own clock, and the links reopen no earlier than the tenth
-   rising clk_fab edge after that, when both domains are out of reset. The first outbound word is a RESET status word.
+#. When both pins are high again, each domain leaves reset on its own clock, and ``in_ready`` rises at the eleventh rising
+   clk_fab edge after both pins are high, or the twelfth when the synchronizer samples a pin as it changes. The first
+   outbound word is a RESET status word.
 
 An access in the first cycle after the pin rises simply waits for ``in_ready``. The minimum reset pulse is 16 ns on either
 pin. The doc "Specification of the interleave calibrator", section Resets, derives it.

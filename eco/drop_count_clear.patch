@@ -1,18 +1,17 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 501cd5e..8f44b33 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -66,7 +66,8 @@ Commands are executed in the order they arrive.
+@@ -69,7 +69,8 @@
  ====== ======== ==============================================================================================
  Opcode Command  Outcome
  ====== ======== ==============================================================================================
 -0x1    write    In the idle state, to address 0x00 to 0x02: the register is written. Otherwise dropped.
 +0x1    write    In the idle state, to address 0x00 to 0x02: the register is written. In the idle state, to
 +                address 0x03: the drop count is cleared, whatever the data. Otherwise dropped.
- 0x2    read     Always served: a reply word with the register's value at the time the command is decoded.
-                 An unmapped address replies with data 0.
+ 0x2    read     Always served: a reply word with the register's value when the read is executed, which for a
+                 read that waits is when the reply slot frees. An unmapped address replies with data 0.
  0x3    run      In the idle state: a run starts. Otherwise dropped.
-@@ -75,7 +76,8 @@ Opcode Command  Outcome
+@@ -78,7 +79,8 @@
  other           Dropped.
  ====== ======== ==============================================================================================
  
@@ -22,7 +21,7 @@ index 501cd5e..8f44b33 100644
  requested status can wait for the outbound link at a time, so a read or status command that finds one waiting holds up the
  commands behind it, and the inbound link then stops through ``in_ready``. An abort that is queued behind such a command waits
  with it.
-@@ -135,7 +137,8 @@ Address Name          Access Reset        Fields
+@@ -138,7 +140,8 @@
  0x04    RUN_COUNT     RO     0x00000000   [15:0] runs completed with DONE, wrapping
  ======= ============= ====== ============ ============================================================
  
