@@ -1,6 +1,6 @@
-# Capture holds test mode high and the scan enable low.
+# Capture holds test mode high. scan_en stays free, so that its fall ahead of the launch pulse
+# is timed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 # The tester holds both reset pins high through capture, so the test-mode reset bypass stays idle.
 set_case_analysis 1 [get_ports {rst_smp_n rst_fab_n}]
 
@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] common.sdc]
 # clk_fab. Those paths are the link FIFOs' alone, and they keep their functional bounds with hold
 # false, because every path between clocks needs a bound.
 source [file join [file dirname [info script]] crossings.sdc]
+source [file join [file dirname [info script]] scan_enable.sdc]
 
 # SCAN PORTS
 # scan_en is low in this mode, so the chains carry no data: scan_in reaches only the unselected scan

@@ -33,5 +33,5 @@ set_false_path -hold -from [get_cells {u_fifo_out.words*}] -to [get_clocks clk_f
 # RESET PINS
 # Both pins are asynchronous and enter only the first stages of the reset synchronizers. The bound
 # keeps the edge counts of the reset specification, since a falling pin is sampled at the next edge.
-set_max_delay $crossing_bound -from [get_ports {rst_smp_n rst_fab_n}] -to [get_cells {*u_sync_pins.stage[0]*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_smp_n rst_fab_n}] -to [get_cells {*u_sync_pins.stage[0]*}]
 set_false_path -hold -from [get_ports {rst_smp_n rst_fab_n}] -to [get_cells {*u_sync_pins.stage[0]*}]

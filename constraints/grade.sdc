@@ -12,3 +12,5 @@ set smp_port_bound [expr {int(floor($smp_period))}]
 # Bound of every clock-domain crossing: half the period, whole ps down (specification, Clock-domain
 # crossings).
 set crossing_bound [expr {int(floor($smp_period / 2.0))}]
+# Bound of scan_en's fall at the SE pins and test enables: three periods, whole ps down.
+set scan_en_fall_bound [expr {int(floor(3.0 * $smp_period))}]

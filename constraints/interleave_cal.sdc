@@ -20,11 +20,9 @@ set_input_delay {*}$scan_outside -max 2000 [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$scan_outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
-
-# The controllers synchronize scan_en into their own clocks, with the crossing bound.
-set_max_delay $crossing_bound -from [get_ports scan_en] -to [get_cells {*u_sync_scan_en.stage[0]*}]
-# scan_en is asynchronous to the fast clocks, so no hold check applies there.
-set_false_path -hold -from [get_ports scan_en] -to [get_cells {*u_sync_scan_en.stage[0]*}]
+# scan_en is timed here against scan_clk alone, since a fast clock launched on it would reach the
+# tree through the controllers' multiplexers as data. Its fall in capture keeps the bounds of the
+# capture mode, which sign-off times.
 
 # test_mode is static: the tester sets it before any pattern and holds it.
 set_false_path -from [get_ports test_mode]

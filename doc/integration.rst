@@ -51,9 +51,9 @@ The corrector and the fabric link reach the east quarter of the south edge, whic
 Clocks
 ------
 
-- ``clk_smp`` comes from the converter at a twelfth of the sample rate, 1.125 GHz, or 1.2 GHz in the speed grade of release
-  1.2 (see `Views`_). ``clk_fab`` comes from the chip PLL at 1.0 GHz, asynchronous to ``clk_smp``. ``scan_clk`` comes from
-  the tester at 100 MHz and is used only in shift.
+- ``clk_smp`` comes from the converter at a twelfth of the sample rate, 1.125 GHz, or 1.2 GHz in the speed grade of
+  releases 1.2 to 1.4 (see `Views`_). ``clk_fab`` comes from the chip PLL at 1.0 GHz, asynchronous to ``clk_smp``.
+  ``scan_clk`` comes from the tester at 100 MHz and is used only in shift.
 - Each fast clock goes through the block's own clock controller, so the chip's test controller needs no per-block gating.
   In capture, drop ``scan_en`` with ``scan_clk`` low and ``test_domain`` set to the domain to be tested. The block then gives
   exactly one launch and one capture pulse in that domain.
@@ -64,7 +64,7 @@ Constraints at the boundary
 ---------------------------
 
 The chip's own constraints must hold the budgets below at the block's pins. They are the budgets of the block's sign-off,
-apart from ``scan_en``, which the sign-off modes hold constant. Each budget counts from the mean arrival of its clock at the
+apart from ``scan_en`` in shift, which the sign-off modes hold constant. Each budget counts from the mean arrival of its clock at the
 block's port registers, and the hand-off constraints tie it to the clock pin of one register at that mean. Every minimum is
 0 ps, inputs are driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF.
 
@@ -87,12 +87,16 @@ rst_smp_n, rst_fab_n           async      asynchronous, low for at least 16 ns w
   timing none.
 - ``test_mode`` and ``test_domain`` are static pins. ``test_domain`` reaches only the controllers' trigger logic. The chip
   should set both by case analysis in each mode, or bound them as the block does, and never time them as data.
-- The block's constraints hold ``scan_en`` by case analysis in every mode (1 in shift, 0 otherwise), so none of the hand-off
-  constraints times its edges. The chip must time it in shift against ``scan_clk``, as the layout's own constraints do with
-  2000 ps, and drop it only while ``scan_clk`` is low. Each controller synchronizes the falling edge into its own clock.
+- The block's constraints hold ``scan_en`` at 1 in shift and at 0 in functional mode by case analysis. The chip must time it
+  in shift against ``scan_clk``, as the layout's own constraints do with 2000 ps, and drop it only while ``scan_clk`` is low.
+- In capture ``scan_en`` is timed inside the block. Each controller synchronizes its fall into its own clock and passes the
+  launch pulse three periods after the first synchronizer stage samples it. From the pin, counted without clock latency and
+  with no hold check, the fall reaches every scan flop's SE pin and every unit clock gate's test enable within three clk_smp
+  periods (2666 ps, or 2499 ps at 1.2 GHz), and the first synchronizer stages within half a period (444 ps, or 416 ps).
 - Both reset pins are asynchronous. Inside, each enters only the first stages of the reset synchronizers, on a path bounded
-  at half the clk_smp period (444 ps, or 416 ps at 1.2 GHz) with no hold check, so the chip should constrain them as
-  asynchronous inputs and hold each low for the minimum length. In shift and capture the tester holds both high.
+  at half the clk_smp period (444 ps, or 416 ps at 1.2 GHz), counted from the pin without clock latency, with no hold
+  check, so the chip should constrain them as asynchronous inputs and hold each low for the minimum length. In shift and
+  capture the tester holds both high.
 
 Resets
 ------
@@ -170,7 +174,7 @@ column of the clk_smp frequency in the sign-off configuration of the build that 
      - 416 ps
      - Outbound words, which clk_fab reads only after the synchronized write pointer has passed them.
    * - func, capture
-     - ``set_max_delay``, ``set_false_path -hold``
+     - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
      - from ``rst_fab_n``, ``rst_smp_n`` to ``u_rst_fab.u_sync_pins.stage[0][*]``, ``u_rst_smp.u_sync_pins.stage[0][*]``
      - 444 ps
      - 416 ps
@@ -208,12 +212,12 @@ column of the clk_smp frequency in the sign-off configuration of the build that 
      - constant 1
      - constant 1
      - Both test modes hold test mode high.
-   * - func, capture
+   * - func
      - ``set_case_analysis``
      - ``scan_en``
      - constant 0
      - constant 0
-     - The scan enable is low outside shift.
+     - The scan enable is low in functional use.
    * - shift
      - ``set_case_analysis``
      - ``scan_en``
@@ -232,14 +236,28 @@ column of the clk_smp frequency in the sign-off configuration of the build that 
      - constant 1
      - constant 1
      - As for ``rst_fab_n``.
+   * - capture
+     - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - from ``scan_en``
+     - 2666 ps
+     - 2499 ps
+     - The controller passes its launch pulse three periods after its first synchronizer stage samples the fall of
+       ``scan_en``, so every SE pin and test enable must be low within three clk_smp periods of the pin. The fall is
+       asynchronous to the fast clocks, so hold is false.
+   * - capture
+     - ``set_max_delay -ignore_clock_latency``
+     - from ``scan_en`` to ``u_clkctl_fab.u_sync_scan_en.stage[0]``, ``u_clkctl_smp.u_sync_scan_en.stage[0]``
+     - 444 ps
+     - 416 ps
+     - The first synchronizer stages keep the crossing bound, which takes precedence over the bound above.
 
 A capture pulses one domain only, so no pattern launches and captures a path between clk_smp and clk_fab. Those paths are the
 link FIFOs' alone, and capture keeps their functional bounds, because sign-off wants a bound on every path between clocks.
 
-The layout's own constraints, which serve placement, clock tree and routing with every mode at once, hold three more
-exceptions that are not handed off: scan_clk is physically exclusive with both fast clocks behind the controllers'
-multiplexers, ``scan_en`` is bounded at half the clk_smp period into the controllers' synchronizers with no hold check, and
-``test_mode`` is a false path.
+The layout's own constraints, which serve placement, clock tree and routing with every mode at once, time ``scan_en``
+against ``scan_clk`` alone, and hold two more exceptions that are not handed off: scan_clk is physically exclusive with
+both fast clocks behind the controllers' multiplexers, and ``test_mode`` is a false path. The bounds of ``scan_en`` in
+capture are judged by sign-off in that mode.
 
 Power
 -----
@@ -260,14 +278,15 @@ Views
 ``make gds handoff`` writes the views, the GDS into ``build/flow`` and the rest into ``build/flow/handoff``. Each release
 has views of its own, judged by its own sign-off configuration:
 
-======= ========= =============================== ============================ ==========================
-Release clk_smp   Written by                      Views                        Committed pin table
-======= ========= =============================== ============================ ==========================
-1.0     1.125 GHz ``make gds handoff``            ``build/flow/handoff``       ``doc/pin_table.csv``
-1.1     1.125 GHz ``make eco-release``            ``build/eco/flow/handoff``   ``doc/pin_table.csv``
-1.2     1.2 GHz   ``make g1200-release``, 11b9a17 ``build/g1200/flow/handoff`` ``doc/pin_table_1200.csv``
-1.3     1.2 GHz   ``make eco13-release``          ``build/eco13/flow/handoff`` ``doc/pin_table_1200.csv``
-======= ========= =============================== ============================ ==========================
+======= ========= ======================================= ============================ ==========================
+Release clk_smp   Written by                              Views                        Committed pin table
+======= ========= ======================================= ============================ ==========================
+1.0     1.125 GHz ``make gds handoff`` at ac849ff         ``build/flow/handoff``       ``doc/pin_table.csv``
+1.1     1.125 GHz ``make eco-release`` at 3a5fc36         ``build/eco/flow/handoff``   ``doc/pin_table.csv``
+1.2     1.2 GHz   ``make g1200-release`` at 11b9a17       ``build/g1200/flow/handoff`` ``doc/pin_table_1200.csv``
+1.3     1.2 GHz   ``make eco13-release`` at 371cb3a       ``build/eco13/flow/handoff`` ``doc/pin_table_1200.csv``
+1.4     1.2 GHz   ``make g1200-release``                  ``build/g1200/flow/handoff`` ``doc/pin_table_1200.csv``
+======= ========= ======================================= ============================ ==========================
 
 Release 1.2 is the 1.2 GHz speed grade, the sources of 1.1 laid out again with clk_smp at 833.333 ps in the outline and pin
 places of 1.0. Its constraints, Liberty and SPEF hold only for that grade, and its GDS lies in ``build/g1200/flow``. Its pin
@@ -276,10 +295,10 @@ table must equal 1.0's in every port's direction, edge, layer, centre and width,
 are written and checked the same way.
 
 Release 1.3 is the grade's base with spare-cell clusters, changed in metal alone so that a STATUS write in idle clears the
-drop count. Its views replace 1.2's for every chip that takes the new rule. From release 1.3 on, ``make g1200-release``
-builds the base with spares in ``build/g1200``, whose views carry the old rule and are not a release of their own. The
-views of release 1.2 as signed off, without spares, come only from a checkout of its commit ``11b9a17``. The ports, pins
-and timing budgets of 1.2 and 1.3 are the same, so a chip that places either needs no change but the views.
+drop count. Release 1.4 is laid out anew from 1.3's sources with the mends of its patch, spare clusters included, and its
+views replace those of every earlier release. The views of 1.0 to 1.3 come only from a checkout of the commit in the
+table. The ports, pins and timing budgets of 1.2 to 1.4 are the same, so a chip that places one needs no change but the
+views; the hand-off constraints of 1.4 add the bounds of ``scan_en`` in capture.
 
 The Liberty and SPEF of each corner come from a session of their own with only that corner loaded, so every arc carries that
 corner's delays alone. The SRAM macros have only a typical Liberty view, so every figure that rests on them, the block's own

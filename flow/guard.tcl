@@ -1,4 +1,15 @@
 source [file dirname [info script]]/lib.tcl
+
+# BOUNDS
+# Each set_max_delay of the constraints is kept as it is read, so that the bounds can be
+# reported below: a bound whose paths a clock group or case analysis removes times nothing.
+set ::guard_bounds {}
+rename set_max_delay guard_set_max_delay
+proc set_max_delay {args} {
+  lappend ::guard_bounds $args
+  uplevel 1 [list guard_set_max_delay {*}$args]
+}
+
 load_design $::env(RESULTS_DIR)/4_place.odb
 set block [ord::get_db_block]
 set faults {}
@@ -23,6 +34,29 @@ foreach line [split $setup_text "\n"] {
     }
   } else {
     set listing ""
+  }
+}
+
+# Every bound must time at least one path as a path delay.
+set index 0
+foreach bound $::guard_bounds {
+  set selection {}
+  set value ""
+  for {set k 0} {$k < [llength $bound]} {incr k} {
+    set word [lindex $bound $k]
+    if {$word in {-from -to -through}} {
+      lappend selection $word [lindex $bound [incr k]]
+    } elseif {![string match -* $word]} {
+      set value $word
+    }
+  }
+  set report $::env(RESULTS_DIR)/4_place_bound_[incr index].txt
+  report_checks -path_delay max {*}$selection -format end -group_path_count 1 > $report
+  set stream [open $report]
+  set bound_text [read $stream]
+  close $stream
+  if {![regexp {max_delay/setup group \S+} $bound_text]} {
+    lappend faults "timing: set_max_delay $value times no path ([file tail $report])"
   }
 }
 
@@ -77,4 +111,4 @@ foreach fault [lrange $faults 0 19] {
 if {[llength $faults] > 0} {
   error "[llength $faults] faults in the placed design"
 }
-puts "GUARD placed design clean: [llength $macros] macros, constraints complete, supplies connected"
+puts "GUARD placed design clean: [llength $macros] macros, constraints complete, [llength $::guard_bounds] bounds each timing a path, supplies connected"
