@@ -1,6 +1,9 @@
 # Capture holds test mode high. scan_en stays free, so that its fall ahead of the launch pulse
 # is timed.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds scan_clk low through capture, so the controllers' multiplexers pass only the
+# fast clocks.
+set_case_analysis 0 [get_ports scan_clk]
 # The tester holds both reset pins high through capture, so the test-mode reset bypass stays idle.
 set_case_analysis 1 [get_ports {rst_smp_n rst_fab_n}]
 

@@ -237,13 +237,19 @@ column of the clk_smp frequency in the sign-off configuration of the build that 
      - constant 1
      - As for ``rst_fab_n``.
    * - capture
-     - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - ``set_case_analysis``
+     - ``scan_clk``
+     - constant 0
+     - constant 0
+     - The tester holds scan_clk low through capture, so the controllers' multiplexers pass only the fast clocks.
+   * - capture
+     - ``set_max_delay -ignore_clock_latency``
      - from ``scan_en``
      - 2666 ps
      - 2499 ps
      - The controller passes its launch pulse three periods after its first synchronizer stage samples the fall of
        ``scan_en``, so every SE pin and test enable must be low within three clk_smp periods of the pin. The fall is
-       asynchronous to the fast clocks, so hold is false.
+       asynchronous to the fast clocks, so the pin takes no clock and has no hold check.
    * - capture
      - ``set_max_delay -ignore_clock_latency``
      - from ``scan_en`` to ``u_clkctl_fab.u_sync_scan_en.stage[0]``, ``u_clkctl_smp.u_sync_scan_en.stage[0]``
