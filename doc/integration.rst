@@ -91,8 +91,8 @@ rst_smp_n, rst_fab_n           async      asynchronous, low for at least 16 ns w
   in shift against ``scan_clk``, as the layout's own constraints do with 2000 ps, and drop it only while ``scan_clk`` is low.
 - In capture ``scan_en`` is timed inside the block. Each controller synchronizes its fall into its own clock and passes the
   launch pulse three periods after the first synchronizer stage samples it. From the pin, counted without clock latency and
-  with no hold check, the fall reaches every scan flop's SE pin and every unit clock gate's test enable within three clk_smp
-  periods (2666 ps, or 2499 ps at 1.2 GHz), and the first synchronizer stages within half a period (444 ps, or 416 ps).
+  with no hold check, the fall reaches every scan flop's SE pin, every unit clock gate's test enable and both first
+  synchronizer stages within three clk_smp periods (2666 ps, or 2499 ps at 1.2 GHz).
 - Both reset pins are asynchronous. Inside, each enters only the first stages of the reset synchronizers, on a path bounded
   at half the clk_smp period (444 ps, or 416 ps at 1.2 GHz), counted from the pin without clock latency, with no hold
   check, so the chip should constrain them as asynchronous inputs and hold each low for the minimum length. In shift and
@@ -248,14 +248,9 @@ column of the clk_smp frequency in the sign-off configuration of the build that 
      - 2666 ps
      - 2499 ps
      - The controller passes its launch pulse three periods after its first synchronizer stage samples the fall of
-       ``scan_en``, so every SE pin and test enable must be low within three clk_smp periods of the pin. The fall is
+       ``scan_en``, so every SE pin and test enable must be low within three clk_smp periods of the pin. The bound covers
+       every path from the pin, the synchronizers' first stages among them. The fall is
        asynchronous to the fast clocks, so the pin takes no clock and has no hold check.
-   * - capture
-     - ``set_max_delay -ignore_clock_latency``
-     - from ``scan_en`` to ``u_clkctl_fab.u_sync_scan_en.stage[0]``, ``u_clkctl_smp.u_sync_scan_en.stage[0]``
-     - 444 ps
-     - 416 ps
-     - The first synchronizer stages keep the crossing bound, which takes precedence over the bound above.
 
 A capture pulses one domain only, so no pattern launches and captures a path between clk_smp and clk_fab. Those paths are the
 link FIFOs' alone, and capture keeps their functional bounds, because sign-off wants a bound on every path between clocks.
