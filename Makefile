@@ -222,98 +222,30 @@ inspect:
 
 # SIGN-OFF
 
-# Every level is built again from the sources, to GDS and the hand-off
-# views, before the sign-off command and the project's own checks run.
-# Both run whatever the other gives, and the target fails if either does.
-# Release 1.1 is then built on the new 1.0 database, the 1.2 GHz grade's base
-# with spare cells from the 1.1 sources, and release 1.3 on the base's
-# database, and each is judged the same way.
+# Release 1.4 is built again from the sources, to GDS and the hand-off views, before the sign-off
+# command and the project's own checks run. Both run whatever the other gives, and the target fails
+# if either does.
 signoff:
-	rm -rf $(RESULTS_DIR) $(SYNTH_DIR) $(ECO_DIR) build/g1200 $(ECO13_SOURCES) $(ECO13_DIR)
-	$(MAKE) gds handoff
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-release || status=1; \
-	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) g1200-release || status=1; \
-	signoff run signoff/$(DESIGN_NAME)_1200.toml $(SIGNOFF_ARGS) || status=1; \
+	rm -rf build/g1200 $(R14_SOURCES)
+	$(MAKE) g1200-release
+	signoff run signoff/$(DESIGN_NAME)_1200.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) g1200-own-checks || status=1; \
-	$(MAKE) eco13-release || status=1; \
-	signoff run signoff/$(DESIGN_NAME)_1200_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco13-own-checks || status=1; \
 	exit $$status
 
-# RELEASE 1.1: FUNCTIONAL ECO
+# PATCHED SOURCES
+# main's sources are release 1.0's and stay as they are. A release's patches apply to a copy of them,
+# from which its bench, model tests and synthesis run. $(1) is the copy's folder, $(2) its patches.
+SOURCE_TREES = rtl models model tb tests design.json doc
+SOURCE_FILES = $(shell git ls-files $(SOURCE_TREES) 2> /dev/null || find $(SOURCE_TREES) -type f -not -path '*/__pycache__/*' | sort)
 
-# The 1.0 sources stay as they are. The patches in eco/ apply to a copy of
-# them, from which the bench, the model's tests and synthesis of 1.1 run.
-# The layout of 1.1 is the 1.0 database changed by flow/eco_function.tcl.
-ECO_DIR = build/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_FLOW = $(ECO_DIR)/flow
-ECO_PATCHES = eco/fit_window_reset.patch
-ECO_COPIED = rtl models model tb tests design.json doc
-ECO_SOURCES = $(shell git ls-files $(ECO_COPIED) 2> /dev/null || find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
-ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_SYNTH = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
-ECO_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DIR)/design.json)
-BASE_RESULTS := build/flow
-BASE_SYNTH := build/synth/$(DESIGN_TOP).v
-ECO_CHANGED = $(ECO_DIR)/changed_registers.txt
-ECO_EDITS = $(ECO_DIR)/edits.txt
-ECO_ODB = $(ECO_FLOW)/5_eco_function.odb
-
-.PHONY: eco-src eco-synth eco-edits eco-layout eco-release eco-own-checks eco-model eco-bench
-
-ECO_STAMPS = $(ECO_DIR)/stamps
-
-$(eval $(call stamp,eco_src,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py,,$(ECO_STAMPS)))
-
-$(ECO_DIR)/design.json: $(ECO_STAMPS)/eco_src.sha256
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
-	for file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$file || exit 1; done
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json --root $(ECO_SRC) --output $@
-
-# The registers whose next state differs between the two syntheses, from the
-# equivalence checker, and the edits that give the 1.0 netlist their new logic.
-$(ECO_EDITS): $(ECO_CHANGED) $(ECO_SYNTH) $(BASE_SYNTH) $(BASE_RESULTS)/6_final.def scripts/eco_edits.py scripts/netlist_cones.py
-	python3 scripts/eco_edits.py --old $(BASE_SYNTH) --new $(ECO_SYNTH) --changed $(ECO_CHANGED) \
-	  $(foreach lib,$(filter-out %SEQ_%,$(LIB_FILES)),--liberty $(lib)) --layout $(BASE_RESULTS)/6_final.def --output $@
-
-ECO_START_SPEF = $(foreach c,$(CORNERS),$(BASE_RESULTS)/handoff/$(DESIGN_NAME).$(c).spef)
-
-$(eval $(call stamp,eco_function,$(BASE_RESULTS)/6_final.odb $(ECO_START_SPEF) $(ECO_EDITS) $(CONSTRAINT_FILES) $(BACK_END_TCL) flow/eco_function.tcl,$(ROUTE_VARS),$(ECO_STAMPS)))
-
-$(ECO_ODB): $(ECO_STAMPS)/eco_function.sha256
-	@mkdir -p $(ECO_FLOW)/logs
-	SDC_FILE=$(FLOW_SDC) ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_START_SPEF_DIR=$(BASE_RESULTS)/handoff \
-	  ECO_EDITS=$(ECO_EDITS) RESULTS_DIR=$(ECO_FLOW) \
-	  $(PNR) -exit flow/eco_function.tcl > $(ECO_FLOW)/logs/5_eco_function.log 2>&1 \
-	  || { tail -20 $(ECO_FLOW)/logs/5_eco_function.log; exit 1; }
-	@grep -h '^STAGE\|^TIMING\|^ECO' $(ECO_FLOW)/logs/5_eco_function.log
-
-eco-src: $(ECO_DIR)/design.json
-eco-synth: $(ECO_SYNTH)
-eco-edits: $(ECO_EDITS)
-eco-layout: $(ECO_ODB)
-
-# The final database, GDS and hand-off views of 1.1 come from the same rules
-# as those of 1.0, in the folder of 1.1.
-ECO_JUDGED_BY = SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_eco.toml DESIGN_FILE=$(ECO_DIR)/design.json
-
-eco-release: $(ECO_ODB)
-	$(MAKE) RESULTS_DIR=$(ECO_FLOW) ROUTED_ODB=$(ECO_ODB) $(ECO_JUDGED_BY) gds handoff
-
-eco-own-checks: eco-release
-	$(MAKE) own-checks RESULTS_DIR=$(ECO_FLOW) ROUTED_ODB=$(ECO_ODB) OWN_CHECKS_DIR=$(ECO_DIR)/checks \
-	  $(ECO_JUDGED_BY) OWN_SYNTH=$(ECO_SYNTH) OWN_RTL_FILES="$(ECO_RTL_FILES)" \
-	  OWN_START_ODB=$(BASE_RESULTS)/2_scan.odb OWN_CHAINS=$(BASE_RESULTS)/4_place_chains.txt
-
-eco-model: $(ECO_DIR)/design.json
-	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
-	cd $(ECO_SRC) && python3 tests/cases/gen_cases.py --check
+define patched_sources
+$(eval $(call stamp,$(notdir $(1)),$(2) $(SOURCE_FILES) scripts/eco_design.py,,build/source_stamps))
+$(1)/design.json: build/source_stamps/$(notdir $(1)).sha256
+	rm -rf $(1) && mkdir -p $(1)/src
+	@tar -cf - $(SOURCE_FILES) | tar -xf - -C $(1)/src
+	for file in $(2); do patch -s -p1 -d $(1)/src < $$$$file || exit 1; done
+	python3 scripts/eco_design.py $(1)/src/design.json --root $(1)/src --output $$@
+endef
 
 # The project's own checks on the final layout hang on this target from
 # their own include.
@@ -321,15 +253,27 @@ own-checks: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds
 
 include scripts/checks.mk
 
-# RELEASE 1.2: THE 1.2 GHZ GRADE
-# Release 1.1's sources laid out anew at clk_smp 1.2 GHz by the same flow, with the settings of
-# flow/g1200.mk in build/g1200. g1200-TARGET makes TARGET for the grade once the 1.1 sources are in
-# place (g1200-gds, g1200-handoff, g1200-own-checks, g1200-early and so on).
+# RELEASE 1.4: THE 1.2 GHZ GRADE
+# Release 1.3's sources with the mends of eco/release_1_4.patch, laid out anew at clk_smp 1.2 GHz
+# by the same flow, with the settings of flow/g1200.mk in build/g1200 and spare-cell clusters in
+# the base layers. g1200-TARGET makes TARGET for the grade once the sources are in place (g1200-gds,
+# g1200-handoff, g1200-own-checks, g1200-early and so on). The ECO and metal-only stages of
+# releases 1.1 and 1.3 (flow/eco*.tcl, scripts/eco_edits.py, scripts/spare_edits.py,
+# scripts/splice_routes.py, tools/eco.mk) are not part of this build; they run at commit 371cb3a.
 G1200_PERIOD_NS = 0.833333
+R14_SOURCES = build/r14src
+R14_PATCHES = eco/fit_window_reset.patch eco/drop_count_clear.patch eco/release_1_4.patch
 
-.PHONY: release
+# The copy belongs to the top level: a grade's own make takes it as files.
+ifeq ($(GRADE),)
+$(eval $(call patched_sources,$(R14_SOURCES),$(R14_PATCHES)))
+endif
 
-g1200-%: $(ECO_DIR)/design.json
+.PHONY: release r14-src r14-model r14-mutants
+
+r14-src: $(R14_SOURCES)/design.json
+
+g1200-%: $(R14_SOURCES)/design.json
 	$(MAKE) --no-print-directory GRADE=1200 $*
 
 # A grade's release is its GDS and hand-off views, and the design description that sign-off reads.
@@ -343,106 +287,31 @@ $(DESIGN_FILE): $(SYNTH_DESIGN) scripts/grade_design.py
 grade-design: $(DESIGN_FILE)
 endif
 
-# RELEASE 1.3: SPARE CELLS AND A METAL-ONLY CHANGE
-# The grade's build (make g1200-release) is release 1.3's base, with spare clusters in its base
-# layers. The drop-count clear of eco/drop_count_clear.patch, applied after release 1.1's patch to a
-# copy of the sources, is mapped onto the base's spares and routed on the lower layers alone, every
-# other wire held. Its final database, GDS and views come from the grade's rules in build/eco13.
-ECO13_SOURCES = build/eco13src
-ECO13_PATCHES = eco/fit_window_reset.patch eco/drop_count_clear.patch
-ECO13_DIR = build/eco13
-ECO13_FLOW = $(ECO13_DIR)/flow
-ECO13_STAMPS = $(ECO13_DIR)/stamps
-ECO13_SYNTH = $(ECO13_DIR)/synth/$(DESIGN_TOP).v
-ECO13_CHANGED = $(ECO13_DIR)/changed_registers.txt
-ECO13_EDITS = $(ECO13_DIR)/edits.txt
-ECO13_ODB = $(ECO13_FLOW)/5_eco_spare.odb
-BASE13_RESULTS := build/g1200/flow
-BASE13_SYNTH := build/g1200/synth/$(DESIGN_TOP).v
-ECO13_GRADE = GRADE=1200 GRADE_DIR=$(ECO13_DIR) GRADE_SOURCES=$(ECO13_SOURCES) \
-  GRADE_CONFIG=signoff/$(DESIGN_NAME)_1200_eco.toml
-export ECO_ROUTE_LAYERS = M2-M4
+r14-model: $(R14_SOURCES)/design.json
+	cd $(R14_SOURCES)/src && python3 -m pytest -q -p no:cacheprovider model
+	cd $(R14_SOURCES)/src && python3 tests/cases/gen_cases.py --check
 
-.PHONY: eco13-src eco13-synth eco13-edits eco13-layout eco13-release eco13-own-checks eco13-model eco13-mutants
+# The bench must catch each hand-made mutant of the drop count's clear (tests/cases/drop_clear_*.sed).
+r14-mutants: $(R14_SOURCES)/design.json
+	PERIOD_NS=$(G1200_PERIOD_NS) scripts/drop_clear_mutants.sh $(R14_SOURCES)/src build/drop_clear_mutants
 
-# These rules belong to the top level: a grade's own make takes their results as files.
-ifeq ($(GRADE),)
-$(eval $(call stamp,eco13_src,$(ECO13_PATCHES) $(ECO_SOURCES) scripts/eco_design.py,,$(ECO13_STAMPS)))
-
-$(ECO13_SOURCES)/design.json: $(ECO13_STAMPS)/eco13_src.sha256
-	rm -rf $(ECO13_SOURCES) && mkdir -p $(ECO13_SOURCES)/src
-	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO13_SOURCES)/src
-	for file in $(ECO13_PATCHES); do patch -s -p1 -d $(ECO13_SOURCES)/src < $$file || exit 1; done
-	python3 scripts/eco_design.py $(ECO13_SOURCES)/src/design.json --root $(ECO13_SOURCES)/src --output $@
-
-$(ECO13_SYNTH): $(ECO13_SOURCES)/design.json
-	$(MAKE) --no-print-directory $(ECO13_GRADE) synth
-
-# The reset pins that move, the new logic and the spares that build it (scripts/spare_edits.py).
-$(ECO13_EDITS): $(ECO13_CHANGED) $(ECO13_SYNTH) $(BASE13_SYNTH) $(BASE13_RESULTS)/6_final.def scripts/spare_edits.py scripts/netlist_cones.py
-	python3 scripts/spare_edits.py --old $(BASE13_SYNTH) --new $(ECO13_SYNTH) --changed $(ECO13_CHANGED) \
-	  $(foreach lib,$(filter-out %SEQ_%,$(LIB_FILES)),--liberty $(lib)) --layout $(BASE13_RESULTS)/6_final.def \
-	  --spares $(BASE13_RESULTS)/4_place_spares.txt --output $@ | tee $(ECO13_DIR)/edits.log
-
-$(eval $(call stamp,eco13_spare,$(BASE13_RESULTS)/6_final.odb $(ECO13_EDITS) flow/lib.tcl flow/eco_spare.tcl flow/eco_route.tcl scripts/splice_routes.py,$(ROUTE_VARS) ECO_ROUTE_LAYERS,$(ECO13_STAMPS)))
-
-$(ECO13_ODB): $(ECO13_STAMPS)/eco13_spare.sha256
-	@mkdir -p $(ECO13_FLOW)/logs
-	ECO_START_ODB=$(BASE13_RESULTS)/6_final.odb ECO_EDITS=$(ECO13_EDITS) RESULTS_DIR=$(ECO13_FLOW) \
-	  $(PNR) -exit flow/eco_spare.tcl > $(ECO13_FLOW)/logs/5_eco_edits.log 2>&1 || { tail -20 $(ECO13_FLOW)/logs/5_eco_edits.log; exit 1; }
-	@grep -h '^STAGE\|^ECO' $(ECO13_FLOW)/logs/5_eco_edits.log
-	RESULTS_DIR=$(ECO13_FLOW) $(PNR) -exit flow/eco_route.tcl > $(ECO13_FLOW)/logs/5_eco_route.log 2>&1 \
-	  || { tail -20 $(ECO13_FLOW)/logs/5_eco_route.log; exit 1; }
-	@grep -h '^ECO\|DRT-0199' $(ECO13_FLOW)/logs/5_eco_route.log | tail -3
-	python3 scripts/splice_routes.py $(ECO13_FLOW)/5_eco_edits.def $(ECO13_FLOW)/5_eco_scratch.def \
-	  --nets $(ECO13_FLOW)/eco_nets.txt --branches $(ECO13_FLOW)/eco_branches.txt --output $(ECO13_FLOW)/5_eco_spare.def
-	RESULTS_DIR=$(ECO13_FLOW) $(PNR) -exit flow/eco_load.tcl > $(ECO13_FLOW)/logs/5_eco_load.log 2>&1 \
-	  || { tail -20 $(ECO13_FLOW)/logs/5_eco_load.log; exit 1; }
-	@grep -h '^STAGE' $(ECO13_FLOW)/logs/5_eco_load.log
-endif
-
-eco13-src: $(ECO13_SOURCES)/design.json
-eco13-synth: $(ECO13_SYNTH)
-eco13-edits: $(ECO13_EDITS)
-eco13-layout: $(ECO13_ODB)
-
-eco13-release: $(ECO13_ODB)
-	$(MAKE) --no-print-directory $(ECO13_GRADE) ROUTED_ODB=$(ECO13_ODB) release
-
-eco13-own-checks: eco13-release
-	$(MAKE) --no-print-directory $(ECO13_GRADE) ROUTED_ODB=$(ECO13_ODB) own-checks \
-	  OWN_START_ODB=$(BASE13_RESULTS)/2_scan.odb OWN_CHAINS=$(BASE13_RESULTS)/4_place_chains.txt \
-	  OWN_SPARES=$(BASE13_RESULTS)/4_place_spares.txt
-
-eco13-model: $(ECO13_SOURCES)/design.json
-	cd $(ECO13_SOURCES)/src && python3 -m pytest -q -p no:cacheprovider model
-
-# The README's picture: release 1.3's routed layout, 640 pixels across.
-.PHONY: eco13-picture
-eco13-picture: $(ECO13_ODB)
-	$(MAKE) --no-print-directory $(ECO13_GRADE) ROUTED_ODB=$(ECO13_ODB) $(ECO13_FLOW)/6_final.png
-	convert $(ECO13_FLOW)/6_final.png -resize 640x -colors 256 doc/layout_1300.png
-
-# The bench must catch each hand-made mutant of the new decode (tests/cases/drop_clear_*.sed).
-eco13-mutants: $(ECO13_SOURCES)/design.json
-	PERIOD_NS=$(G1200_PERIOD_NS) scripts/drop_clear_mutants.sh $(ECO13_SOURCES)/src $(ECO13_DIR)/mutants
-
-# The synthesis of 1.1 and the equivalence checker's comparisons for 1.1 and 1.3.
--include tools/eco.mk
+# The README's picture: release 1.4's routed layout, 640 pixels across.
+.PHONY: r14-picture
+r14-picture:
+	$(MAKE) --no-print-directory g1200-release
+	$(MAKE) --no-print-directory GRADE=1200 build/g1200/flow/6_final.png
+	convert build/g1200/flow/6_final.png -resize 640x -colors 256 doc/layout_1400.png
 
 # CONTINUOUS INTEGRATION
-# The model's tests, the sign-off command's lock, design, bench, mutant and coverage checks
-# (coverage since the RTL freeze), release 1.1's patch with its model tests and bench, the flow
-# through global placement with its guard, the placed netlist proved equal to the RTL, the early
-# sign-off of the placed layout and the floorplan check; and for the 1.2 GHz grade its lock, design
-# and bench checks, its flow through global placement (spare cells included) with the guard, the
-# floorplan check and the early sign-off of its placed layout; and release 1.3's patch, bench and
-# hand-made mutants. Every step runs, and the last line counts them.
-CI_STEPS = ci-model ci-signoff ci-eco guard guard-bad equiv-layout ci-early check-floorplan \
-  ci-g1200 g1200-guard g1200-check-floorplan g1200-ci-early ci-eco13
+# Release 1.4's model tests, the sign-off command's lock, design, bench, mutant and coverage checks,
+# the flow through global placement (spare cells included) with its guard, the placed netlist proved
+# equal to the RTL, the early sign-off of the placed layout, the floorplan check, and the hand-made
+# mutants of the drop count's clear. Every step runs, and the last line counts them.
+CI_STEPS = ci-model ci-signoff g1200-guard g1200-guard-bad g1200-equiv-layout g1200-ci-early \
+  g1200-check-floorplan r14-mutants
 CI_ONLY = lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-signoff ci-eco ci-early ci-g1200 ci-eco13
+.PHONY: ci ci-model ci-signoff ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -452,29 +321,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-model:
-	python3 -m pytest -q model
-
-ci-signoff:
-	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_ONLY) -j 8 --out build/signoff/ci
-
-# Release 1.1's patch must still apply, and its model tests and bench pass.
-ci-eco: $(ECO_DIR)/design.json
-	$(MAKE) --no-print-directory eco-model
-	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci-eco
+ci-model: r14-model
 
 # The grade's bench runs at its own clk_smp period, from its design description.
-ci-g1200: $(ECO_DIR)/design.json
+ci-signoff: $(R14_SOURCES)/design.json
 	$(MAKE) --no-print-directory GRADE=1200 grade-design
-	signoff run signoff/$(DESIGN_NAME)_1200.toml --only lock,design,bench -j 8 --out build/signoff/ci-g1200
-
-# Release 1.3's patch must apply after 1.1's, its model tests and bench pass at the grade's period,
-# and the bench must catch each hand-made mutant of the new decode.
-ci-eco13: $(ECO13_SOURCES)/design.json
-	$(MAKE) --no-print-directory eco13-model
-	$(MAKE) --no-print-directory $(ECO13_GRADE) grade-design
-	signoff run signoff/$(DESIGN_NAME)_1200_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci-eco13
-	$(MAKE) --no-print-directory eco13-mutants
+	signoff run signoff/$(DESIGN_NAME)_1200.toml --only $(CI_ONLY) -j 8 --out build/signoff/ci
 
 ci-early: $(RESULTS_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def -j 8 --out build/signoff/ci-early$(GRADE)

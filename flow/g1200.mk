@@ -1,6 +1,6 @@
-# RELEASE 1.2: THE 1.2 GHZ GRADE
-# Release 1.1's sources laid out anew with clk_smp at 1.2 GHz (833.333 ps), in the outline, pin
-# order and macro places of release 1.0. Read first when make runs with GRADE=1200; each line here
+# THE 1.2 GHZ GRADE
+# Release 1.4's sources laid out with clk_smp at 1.2 GHz (833.333 ps), in the outline, pin order
+# and macro places of release 1.0. Read first when make runs with GRADE=1200; each line here
 # holds over the value that flow/config.mk or the Makefile gives, and the rest stay as they are.
 
 GRADE_DIR ?= build/g1200
@@ -12,13 +12,11 @@ override SYNTH_DIR = $(GRADE_DIR)/synth
 override SYNTH_SDC = constraints/g1200/interleave_cal.sdc
 override EQUIV_DIR = $(GRADE_DIR)/equiv
 override OWN_CHECKS_DIR = $(GRADE_DIR)/checks
-# Release 1.3 builds in a folder of its own with its own sources and configuration (GRADE_DIR,
-# GRADE_SOURCES and GRADE_CONFIG), on the grade's base.
 GRADE_CONFIG ?= signoff/interleave_cal_1200.toml
-GRADE_SOURCES ?= build/eco
+GRADE_SOURCES ?= build/r14src
 override SIGNOFF_CONFIG = $(GRADE_CONFIG)
 override DESIGN_FILE = $(GRADE_DIR)/design.json
-# The RTL is release 1.1's: main's sources with the patches of eco/, as make eco-src writes them.
+# The RTL is release 1.4's: main's sources with the patches of eco/, as make r14-src writes them.
 override SYNTH_DESIGN = $(GRADE_SOURCES)/design.json
 OWN_RTL_ROOT = $(GRADE_SOURCES)/src
 # The committed pin table that the grade's hand-off must equal (1.0's, but for the clock's period).
@@ -49,8 +47,3 @@ override export UNIT_GATE_LARGE_LOAD = 10
 # SPARE CELLS
 # From release 1.3 the grade's base holds spare-cell clusters about 20 um apart, for changes in metal alone.
 override export SPARE_PITCH = 20
-# The drop count's reset pins, where release 1.3's clear enters (scripts/spare_edits.py --taps on the
-# grade's synthesis and the patched sources' lists them). Their own driver, a buffer behind an AOI21
-# hook with tied inputs, lets the change reach them through the hook's two inputs alone.
-override export ECO_TAP_PINS = _081255_/A1 _081255_/B1 _081410_/B _081411_/B _081412_/C _081413_/C \
-  _086177_/B _086179_/A2 _086180_/A2 _086184_/A

@@ -1,9 +1,9 @@
 include = ["signoff/interleave_cal_1200.limits.toml", "signoff/interleave_cal.common.toml"]
 design = "build/g1200/design.json"
 
-# THE 1.2 GHZ GRADE: RELEASE 1.3'S BASE
-# Release 1.1's sources, bench and cases, laid out anew with clk_smp at 833.333 ps in the outline
-# and pin order of release 1.0, with spare-cell clusters and the drop count's reset hook in its base
+# RELEASE 1.4: THE 1.2 GHZ GRADE
+# Release 1.3's sources with the mends of eco/release_1_4.patch, laid out anew with clk_smp at
+# 833.333 ps in the outline and pin order of release 1.0, with spare-cell clusters in its base
 # layers (make g1200-release).
 [files]
 synth = "build/g1200/synth/interleave_cal.v"
