@@ -156,7 +156,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).%.lib $(HANDOFF_DIR)/$(DESIGN_NAME).%.spef &: $(RE
 	VIEW_CORNER=$* SDC_FILE=$(VIEW_FUNC_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(PNR) -exit flow/views.tcl > $(LOGS)/view_$*.log 2>&1 || { tail -20 $(LOGS)/view_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/%.sdc: $(RESULTS_DIR)/6_final.odb $(call MODE_SDC,%) flow/mode_sdc.tcl
+$(HANDOFF_DIR)/%.sdc: $(RESULTS_DIR)/6_final.odb $(CONSTRAINT_FILES) flow/mode_sdc.tcl
 	@mkdir -p $(@D)
 	MODE=$* SDC_FILE=$(call MODE_SDC,$*) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(PNR) -exit flow/mode_sdc.tcl > $(LOGS)/sdc_$*.log 2>&1 || { tail -20 $(LOGS)/sdc_$*.log; exit 1; }
