@@ -48,7 +48,7 @@
  2 ABORTED, 3 REQUESTED.
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -80,13 +80,15 @@
+@@ -80,13 +80,14 @@
  Unit clock gates
  ~~~~~~~~~~~~~~~~
  
@@ -63,15 +63,14 @@
 +and formatter, each with its test enable on scan_en. A histogram lane's gate is open in clear, and in the other phases of a
 +run when its slice is unmasked. The fit solver and formatter's gate is open in calibrate and in the cycle that an abort ends
 +a run. It is also open from a reset, the end of a run or an abort until the RESET, DONE or ABORTED status word that this
-+event owes has been written to the outbound FIFO, while a decoded read or status command waits for its reply, while the
-+solver has slices of the run left to take or skip or reports a pass consumed, and in every cycle in which the formatter
-+writes the outbound FIFO. No pulse that free-running logic counts is then left high behind the closed gate. It is closed at
-+all other times. Every unit gate is forced open while its domain is in reset, so that registers behind a closed gate still
-+see the reset edges.
++event owes has been written to the outbound FIFO, while a decoded read or status command waits for its reply, and in every
++cycle in which the formatter writes the outbound FIFO. A run ends only once the solver is idle, so no pulse that
++free-running logic counts is left high behind the closed gate. It is closed at all other times. Every unit gate is forced
++open while its domain is in reset, so that registers behind a closed gate still see the reset edges.
  
  Clock-domain crossings
  ~~~~~~~~~~~~~~~~~~~~~~
-@@ -239,7 +241,8 @@
+@@ -239,7 +240,8 @@
  the sums of x and x squared and the denominator are therefore formed once per run, from the bins that the ensemble builder
  writes. Per slice the solver forms four products and two divisions with a pipelined multiplier and a radix-4 divider, in at
  most 64 cycles, so the four slices of a pass fit inside one 280-cycle pass. It holds one result for the formatter and takes
@@ -81,15 +80,17 @@
  
  The window resets to codes 0 to 254 from release 1.1, where release 1.0 took codes 0 to 255. Code 255 has no upper
  transition. Every unmasked slice counts the same number of samples, so its error is 0 whenever it holds samples, as it does
-@@ -249,7 +252,10 @@
+@@ -248,8 +250,11 @@
+ 
  The formatter reads one slice's errors from its macro at one word per cycle, in fit order, while the lanes run the next pass
  on other macros. It forms four residuals a cycle as the line at x, x+1, x+2 and x+3, stepping the line by four gains a word,
- so it needs adders only. An empty code's residual is sent as 0, which the corrector applies as no correction. Outbound
+-so it needs adders only. An empty code's residual is sent as 0, which the corrector applies as no correction. Outbound
 -words are typed, packets are never interleaved, and an abort ends a table with an ABORTED status word.
-+words are typed, packets are never interleaved, and an abort ends a table with an ABORTED status word. The RESET, DONE and
-+ABORTED words share one slot, whose fields are taken at the event; the decoder holds a run while the slot is full, so no
-+word is lost. A status command's fields are taken when the decoder executes it, as a read's value is. The end of the
-+last table keeps the packet boundary closed until DONE is owed, so a waiting reply cannot pass the DONE word.
++so it needs adders only. An empty code's residual is sent as 0, which the corrector applies as no correction. Outbound words
++are typed, packets are never interleaved, and an abort ends a table with an ABORTED status word. The RESET, DONE and ABORTED
++words share one slot, whose fields are taken at the event; the decoder holds a run while the slot is full, so no word is
++lost. A status command's fields are taken when the decoder executes it, as a read's value is. The end of the last table
++keeps the packet boundary closed until DONE is owed, so a waiting reply cannot pass the DONE word.
  
  Packets and sequencer
  ~~~~~~~~~~~~~~~~~~~~~
@@ -179,33 +180,22 @@
    // status words and for replies. The gate stays open until such a word has
 -  // been written, and for the cycle after any write, so the formatter's
 -  // write enable is never left high behind a closed gate.
-+  // been written, while the solver is busy, and for the cycle after any write,
-+  // so no pulse that the free-running logic counts (a write, pass_consumed,
-+  // table_done) is left high behind a closed gate.
++  // been written, and for the cycle after any write. A run ends only once the
++  // solver is idle, so no pulse that the free-running logic counts (a write,
++  // pass_consumed, table_done) is left high behind a closed gate.
    always_ff @(posedge clk_smp_root) begin
      if (rst_smp || run_done || cal_flush) begin
        status_waiting <= 1'b1;
-@@ -411,7 +424,7 @@
-     end
-   end
- 
--  assign fit_clock_on = rst_smp | cal_active | run_done | status_waiting | req_valid | out_wr_en;
-+  assign fit_clock_on = rst_smp | cal_active | run_done | status_waiting | req_valid | out_wr_en | fit_busy;
- 
-   clock_gate u_cg_fit (
-     .clk         (clk_smp_root),
-@@ -423,7 +436,10 @@
-   // The solver and formatter clock stops while they have no work: outside
-   // calibration, with no status word waiting, no reply and no write.
+@@ -425,6 +438,9 @@
    a_fit_clock_idle: assert property (@(posedge clk_fit) disable iff (rst_smp !== 1'b0 || scan_en !== 1'b0)
--    cal_active || run_done || status_waiting || req_valid || out_wr_en);
-+    cal_active || run_done || status_waiting || req_valid || out_wr_en || fit_busy);
-+
+     cal_active || run_done || status_waiting || req_valid || out_wr_en);
+ 
 +  a_fit_pulses_clocked: assert property (@(posedge clk_smp_root) disable iff (rst_smp !== 1'b0)
 +    (pass_consumed || table_done || out_wr_en) |-> fit_clock_on);
- 
++
    fit_solver #(
      .INTERP_LANES (INTERP_LANES)
+   ) u_fit (
 @@ -439,6 +455,7 @@
      .bin_nonempty  (bin_nonempty),
      .pass_commit   (pass_commit),
