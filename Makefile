@@ -215,6 +215,15 @@ $(RESULTS_DIR)/4_place.png: $(RESULTS_DIR)/4_place.def flow/image.tcl
 
 test: check-floorplan early
 
+# The paths of scan_en's bound in capture and of the reset pins' bound, on the final layout.
+.PHONY: bound-report
+bound-report: $(RESULTS_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN_NAME).slow.spef
+	for mode in capture func; do \
+	  BOUND_MODE=$$mode SDC_FILE=$(CONSTRAINTS_DIR)/$$mode.sdc HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/bound_report.tcl \
+	    > $(LOGS)/bound_$$mode.log 2>&1 || { tail -20 $(LOGS)/bound_$$mode.log; exit 1; }; \
+	  sed -n '/^===/,$$p' $(LOGS)/bound_$$mode.log | grep -v '^\[INFO'; \
+	done
+
 # Runs a script of one's own in the layout tool with the flow's settings, to look into a stage.
 .PHONY: inspect
 inspect:
