@@ -266,8 +266,8 @@ Power
 The block has one supply, VDD, and ground, VSS. Its pins are the M9 straps, 3.2 um wide every 10.8 um. The block's figures
 hold only when the chip grid feeds those straps as sign-off did: from bumps 40 um apart for each rail, VDD and VSS
 alternating, with a row of bumps over the macro row near the south edge. With that feed the sign-off run gave a static drop
-of 2.26% (15.8 mV) at 121.3 mW, within the 3% limit, in the release run. The 1.2 GHz grade, with the same feed and the
-workload run at 833.333 ps, gave 2.37% (16.6 mV) at 127.9 mW. At 50 um the drop rose to 3.1 to 3.8% on an earlier layout.
+of 2.26% (15.8 mV) at 121.3 mW, within the 3% limit, in the release run of 1.1. Release 1.4 at 1.2 GHz, with the same
+feed and the workload run at 833.333 ps, gave 2.36% (16.6 mV) at 128.7 mW. At 50 um the drop rose to 3.1 to 3.8% on an earlier layout.
 
 The feed matters this much because almost all of the block's current (97 of 121 mW in the workload) is drawn in the macro row.
 Sign-off counts each histogram macro at its Liberty power plus the specification's 2.0 mW, and the ensemble macro at its own
@@ -355,7 +355,7 @@ A Liberty arc cannot hold a false path or a maximum delay. The functional constr
 ``rst_fab_n``, ``scan_in``, ``scan_out`` and ``test_domain``, so the check prints the arcs of these ports as notes and does
 not judge them, but still fails if one of them is missing from the view. The chip team must take the functional timing of
 these ports from the hand-off constraints, not from the view. In the release views both reset pins have hold arcs, although
-the constraints declare their hold false, and their setup arcs carry no trace of the 444 ps bound.
+the constraints declare their hold false, and their setup arcs carry no trace of the half-period bound.
 
 ``make handoff-sdc`` reads each mode's hand-off constraints and checks every clock (source port, period, waveform of half
 the period, and setup and hold uncertainty) against the clock table of the sign-off configuration, and every port's input
@@ -366,29 +366,29 @@ mode and no others, every input the driving cell and every output the load of th
 `Constraints at the boundary`_ must equal those of the configuration. A line of the constraints that the check cannot read
 fails it.
 
-The release views pass the comparison. The largest differences of the judged arcs were:
+The views of release 1.4 pass the comparison. The largest differences of the judged arcs were:
 
 ====== ========================== ============================ ============================
 Corner Arc                        Largest pessimism (ps)       Largest optimism (ps)
 ====== ========================== ============================ ============================
-slow   setup                      6.714 (``in_valid``)         0.005 (``tap_data[36]``)
-slow   hold                       0.006 (``in_valid``)         0.005 (``tap_data[40]``)
-slow   latest clock-to-output     0.573 (``out_data[63]``)     none
-slow   earliest clock-to-output   0.048 (``out_data[38]``)     0.005 (``out_data[0]``)
-slow   latest clock tree          0.005 (clk_fab)              0.002 (clk_smp)
-slow   earliest clock tree        none                         0.004 (clk_fab)
-fast   setup                      1.917 (``in_valid``)         0.005 (``tap_data[14]``)
-fast   hold                       0.005 (``tap_data[72]``)     0.005 (``tap_data[16]``)
-fast   latest clock-to-output     0.258 (``out_data[22]``)     none
-fast   earliest clock-to-output   0.005 (``out_data[43]``)     0.005 (``out_data[10]``)
-fast   latest clock tree          none                         0.003 (clk_smp)
-fast   earliest clock tree        none                         0.002 (clk_fab)
+slow   setup                      6.575 (``in_valid``)         0.005 (``tap_data[15]``)
+slow   hold                       0.005 (``tap_data[25]``)     0.005 (``tap_data[36]``)
+slow   latest clock-to-output     0.556 (``out_data[37]``)     none
+slow   earliest clock-to-output   0.007 (``out_data[45]``)     0.005 (``out_data[17]``)
+slow   latest clock tree          0.005 (clk_smp)              0.005 (clk_fab)
+slow   earliest clock tree        0.003 (clk_fab)              0.001 (clk_smp)
+fast   setup                      1.856 (``in_valid``)         0.005 (``in_data[0]``)
+fast   hold                       0.005 (``tap_data[18]``)     0.005 (``tap_data[1]``)
+fast   latest clock-to-output     0.260 (``out_data[37]``)     none
+fast   earliest clock-to-output   0.028 (``out_data[19]``)     0.005 (``out_data[0]``)
+fast   latest clock tree          0.004 (clk_smp)              0.003 (clk_smp)
+fast   earliest clock tree        0.004 (clk_fab)              0.002 (clk_smp)
 ====== ========================== ============================ ============================
 
 The setup arcs of ``in_valid`` and ``out_ready`` are the most pessimistic. Their paths share gates with the nets of
 ``in_ready`` and ``out_valid``, and the view times them with those outputs still at the last load point of their own tables
 (46.08 fF) in place of the 4 fF of the constraints. Every latest clock-to-output is above the layout by a fraction of a
-picosecond, for a cause that is not known. Among the noted ports, ``scan_out`` differs by at most 0.77 ps (slow) and the
+picosecond, for a cause that is not known. Among the noted ports, ``scan_out`` differs by at most 0.67 ps (slow) and the
 setup arcs of ``scan_in`` by at most 0.005 ps.
 
 The SPEF files are read by the target check and by the arc comparison, and compared with nothing.

@@ -1,10 +1,35 @@
 Releases
 ========
 
-These are the release notes of ``interleave_cal`` up to release 1.2, newest first, with the targets table as it stood at
-release 1.2. Each release names its commit, its sign-off verdicts and what it left open. Release 1.2 as signed off has no
-spare cells and is built from its own commit. From release 1.3 on, the 1.2 GHz grade's configuration builds the base with
-spare cells instead.
+These are the release notes of ``interleave_cal`` up to release 1.3, newest first, with the targets table as it stood at
+release 1.2; release 1.3's figures stand beside 1.4's in the README. Each release names its commit, its sign-off verdicts
+and what it left open, and is built from its own commit. Release 1.4 laid the 1.2 GHz grade out anew
+from its mended sources, so the layouts of 1.0 to 1.3 and the ECO and metal-only stages behind 1.1 and 1.3 are no longer
+part of the build.
+
+Release 1.3
+-----------
+
+.. figure:: layout_1300.png
+
+   Release 1.3's routed block (``make eco13-picture`` at ``371cb3a``, scaled to 640 pixels across).
+
+- Commit ``371cb3a``, run 18 of ``runs/README.rst``: SIGNOFF PASS for 1.0, 1.1, the base
+  (``signoff/interleave_cal_1200.toml``) and 1.3 (``signoff/interleave_cal_1200_eco.toml``), each with ``--release``.
+  Record: ``runs/12_release_1_3.rst``.
+- The base is the 1.2 GHz grade laid out again with 61 spare-cell clusters in its base layers (854 cells, 88.0 um2, none
+  farther than 13.0 um from any site), a hook on the drop count's reset pins, and a rebuilt ``clk_smp`` tree.
+- Release 1.3 changes the base in metal alone, so that a STATUS write in idle clears the drop count
+  (``eco/drop_count_clear.patch``, applied after ``eco/fit_window_reset.patch``). Three spares and the hook's two tied
+  inputs carry the change. No cell is added, removed, resized or moved, 11 nets are rerouted on M1 to M4, and every wire
+  on V4 and above is held (``frozen``).
+- Setup +25.3 ps and hold +9.2 ps at 833.333 ps, 59,148 cells, 128.7 mW, static drop 2.37%. The ``clk_smp`` tree at
+  sign-off: controller 98.2 ps (budget 100), trunk 125.6 (120), gate 36.0 (35), leaves 70.0 (70), ungated 181.8 (190).
+- Left open: the trunk and gate shares above; the fit squares bit 15 mutant, no double-width rule on the M6 and M7
+  trunks, no timing exception in the Liberty views and the reply-against-abort order, as at release 1.2; and the scratch
+  router's 10 markers at the branch pins of the metal change, which the spliced layout's own check and sign-off's DRC do
+  not find. Four faults of every release up to 1.3 and two weak constraint bounds were found after it and are mended in
+  release 1.4.
 
 Release 1.2
 -----------

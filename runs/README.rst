@@ -25,6 +25,8 @@ Run Record                                  Stage        WNS    TNS    Hold   Ov
 16  11_grade_1200, release 11b9a17          sign-off     28.5   0      9.7    0         0     8,709     57,882
 17  12_release_1_3, trial of the base       sign-off     25.3   0      9.2    1         0     8,843     59,148
 18  12_release_1_3, release 371cb3a         sign-off     25.3   0      9.2    1         0     8,843     59,148
+19  13_release_1_4, trial                   sign-off     -181.9 -363.8 8.8    3         0     8,896     60,208
+20  13_release_1_4, release 6ea5cd3         sign-off     32.9   0      8.8    3         0     8,896     60,208
 === ======================================= ============ ====== ====== ====== ========= ===== ========= ================
 
 Synthesis slack is the synthesis tool's estimate with a layout model. Run 4 is the tree before timing repair; hold was then
@@ -53,3 +55,9 @@ of the release ``371cb3a``, which built 1.0, 1.1, the base and 1.3 on the base's
 build. Its row gives release 1.3, whose slack and cells equal the base's. The overflow is the base's repaired global
 route; detailed routing is clean.
 
+Runs 19 and 20 are release 1.4 at 833.333 ps. Run 19 is the sign-off command on the layout of the main checkout: every check
+passed but capture setup, which missed the half-period bound into the controllers' synchronizers by 182 ps (two endpoints),
+and the record, which had 1.3's rows. With one three-period bound from ``scan_en``, ``--only slack`` on the same layout
+passed at +32.9 ps. Run 20 is ``make signoff SIGNOFF_ARGS="--record -j 14"`` from a clean checkout of the release
+``6ea5cd3``, whose DEF equals run 19's but for its header, with ``--release`` on its build. The overflow is 3 tracks on 3 gcell
+edges of the repaired global route; detailed routing is clean.

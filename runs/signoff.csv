@@ -14,19 +14,19 @@ interleave_cal,synth_cells,48386
 interleave_cal,timed_endpoints,72923
 interleave_cal,wire_length_um,387940
 interleave_cal_1200,bench_cal_cycles,1497
-interleave_cal_1200,cell_area_um2,8843.05
+interleave_cal_1200,cell_area_um2,8895.58
 interleave_cal_1200,core_area_um2,23566.9
 interleave_cal_1200,die_area_um2,24253.7
-interleave_cal_1200,excepted_endpoints,664
-interleave_cal_1200,exceptions,32
-interleave_cal_1200,hold_slack_ns,0.009152
-interleave_cal_1200,max_delays_ns,1.249
+interleave_cal_1200,excepted_endpoints,12409
+interleave_cal_1200,exceptions,33
+interleave_cal_1200,hold_slack_ns,0.008846
+interleave_cal_1200,max_delays_ns,3.748
 interleave_cal_1200,period_ns,0.833333
-interleave_cal_1200,power_mw,128.667
-interleave_cal_1200,setup_slack_ns,0.025322
-interleave_cal_1200,synth_cells,49236
-interleave_cal_1200,timed_endpoints,73193
-interleave_cal_1200,wire_length_um,400688
+interleave_cal_1200,power_mw,128.719
+interleave_cal_1200,setup_slack_ns,0.032857
+interleave_cal_1200,synth_cells,49972
+interleave_cal_1200,timed_endpoints,85262
+interleave_cal_1200,wire_length_um,397256
 interleave_cal_1200_eco,bench_cal_cycles,1497
 interleave_cal_1200_eco,cell_area_um2,8843.05
 interleave_cal_1200_eco,core_area_um2,23566.9
