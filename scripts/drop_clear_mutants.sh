@@ -30,7 +30,7 @@ top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1] + "/design.
 
 # Each mutant names the file it edits and the runs that must catch it.
 # RUNS in the environment replaces every mutant's list.
-mutants=(tests/cases/drop_clear_*.sed)
+mutants=(${MUTANTS:-tests/cases/drop_clear_*.sed})
 header() {
   sed -n "s/^# $2: *//p" "$1"
 }
