@@ -231,14 +231,15 @@ inspect:
 
 # SIGN-OFF
 
-# Release 1.4 is built again from the sources, to GDS and the hand-off views, before the sign-off
-# command and the project's own checks run. Both run whatever the other gives, and the target fails
-# if either does.
+# Release 1.5 is built again from the sources, release 1.4's layout first and the metal-only change
+# on it, to GDS and the hand-off views, before the sign-off command and the project's own checks
+# run. Both run whatever the other gives, and the target fails if either does.
 signoff:
-	rm -rf build/g1200 $(R14_SOURCES)
+	rm -rf build/g1200 $(R14_SOURCES) $(R15_SOURCES) $(R15_DIR)
 	$(MAKE) g1200-release
-	signoff run signoff/$(DESIGN_NAME)_1200.toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) g1200-own-checks || status=1; \
+	$(MAKE) r15-release
+	signoff run signoff/$(DESIGN_NAME)_r15.toml $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) r15-own-checks || status=1; \
 	exit $$status
 
 # PATCHED SOURCES
@@ -262,13 +263,14 @@ own-checks: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds
 
 include scripts/checks.mk
 
-# RELEASE 1.4: THE 1.2 GHZ GRADE
+# RELEASE 1.4: THE 1.2 GHZ GRADE, AND THE BASE OF RELEASE 1.5
 # Release 1.3's sources with the mends of eco/release_1_4.patch, laid out anew at clk_smp 1.2 GHz
 # by the same flow, with the settings of flow/g1200.mk in build/g1200 and spare-cell clusters in
 # the base layers. g1200-TARGET makes TARGET for the grade once the sources are in place (g1200-gds,
-# g1200-handoff, g1200-own-checks, g1200-early and so on). The ECO and metal-only stages of
-# releases 1.1 and 1.3 (flow/eco*.tcl, scripts/eco_edits.py, scripts/spare_edits.py,
-# scripts/splice_routes.py, tools/eco.mk) are not part of this build; they run at commit 371cb3a.
+# g1200-handoff, g1200-own-checks, g1200-early and so on). The ECO stages of release 1.1
+# (flow/eco.tcl, flow/eco_function.tcl, scripts/eco_edits.py, tools/eco.mk) and release 1.3's
+# mapping onto the spares (flow/eco_spare.tcl, the main of scripts/spare_edits.py) are not part
+# of this build; they run at commit 371cb3a.
 G1200_PERIOD_NS = 0.833333
 R14_SOURCES = build/r14src
 R14_PATCHES = eco/fit_window_reset.patch eco/drop_count_clear.patch eco/release_1_4.patch
@@ -311,13 +313,117 @@ r14-picture:
 	$(MAKE) --no-print-directory GRADE=1200 build/g1200/flow/6_final.png
 	convert build/g1200/flow/6_final.png -resize 640x -colors 256 doc/layout_1400.png
 
+# RELEASE 1.5: A METAL-ONLY CHANGE ON RELEASE 1.4
+# Release 1.4's layout (make g1200-release) is the base. The mend of eco/release_1_5.patch, applied
+# after release 1.4's patches to a copy of the sources, is mapped onto the base's spare cells, and
+# the unit gate over its share of the clk_smp insertion hands its far leaf buffers to other copies
+# of the same gate. The changed nets are routed with every other wire held, and the final
+# database, GDS and views come from the grade's rules in build/r15.
+R15_SOURCES = build/r15src
+R15_PATCHES = $(R14_PATCHES) eco/release_1_5.patch
+R15_DIR = build/r15
+R15_FLOW = $(R15_DIR)/flow
+R15_STAMPS = $(R15_DIR)/stamps
+R15_SYNTH = $(R15_DIR)/synth/$(DESIGN_TOP).v
+R15_GRADE = GRADE=1200 GRADE_DIR=$(R15_DIR) GRADE_SOURCES=$(R15_SOURCES) \
+  GRADE_CONFIG=signoff/$(DESIGN_NAME)_r15.toml
+BASE15_RESULTS := build/g1200/flow
+BASE15_SYNTH := build/g1200/synth/$(DESIGN_TOP).v
+
+R15_LOGIC_EDITS = $(R15_DIR)/edits_logic.txt
+R15_CLOCK_EDITS = $(R15_DIR)/edits_clock.txt
+R15_ODB = $(R15_FLOW)/5_eco_spare.odb
+# The changed clock nets had wires up to M7, the trunk layers; every other net is held.
+R15_ROUTE_LAYERS = M2-M7
+# The plan's share of the clk_smp insertion for a unit gate (specification, Clock plan). A gate
+# over it keeps its leaves within 12 um, which leaves it the 8 to 11 fF of the copies that meet
+# the share, and hands the rest to copies whose gated clock comes within 10 ps of its own.
+R15_GATE_SHARE_PS = 35
+R15_LEAF_REACH_UM = 12
+R15_ARRIVAL_WINDOW_PS = 10
+
+.PHONY: r15-src r15-synth r15-edits r15-layout r15-release r15-own-checks r15-model r15-mutants
+
+# These rules belong to the top level: a grade's own make takes their results as files.
+ifeq ($(GRADE),)
+$(eval $(call patched_sources,$(R15_SOURCES),$(R15_PATCHES)))
+
+$(R15_SYNTH): $(R15_SOURCES)/design.json
+	$(MAKE) --no-print-directory $(R15_GRADE) synth
+
+# The spares that build the new term (scripts/done_owed_edits.py).
+$(eval $(call stamp,r15_logic_edits,$(R15_SYNTH) $(BASE15_SYNTH) $(BASE15_RESULTS)/6_final.def $(BASE15_RESULTS)/4_place_spares.txt scripts/done_owed_edits.py scripts/spare_edits.py scripts/netlist_cones.py,,$(R15_STAMPS)))
+
+$(R15_LOGIC_EDITS): $(R15_STAMPS)/r15_logic_edits.sha256
+	python3 scripts/done_owed_edits.py --old $(BASE15_SYNTH) --new $(R15_SYNTH) --rtl $(R15_SOURCES)/src \
+	  $(foreach lib,$(filter-out %SEQ_%,$(LIB_FILES)),--liberty $(lib)) --layout $(BASE15_RESULTS)/6_final.def \
+	  --spares $(BASE15_RESULTS)/4_place_spares.txt --output $@ | tee $(R15_DIR)/edits_logic.log
+
+# The leaf moves of the unit gates over their share, from the base's extracted parasitics.
+$(eval $(call stamp,r15_clock_edits,$(BASE15_RESULTS)/6_final.odb $(BASE15_RESULTS)/handoff/$(DESIGN_NAME).slow.spef $(BASE15_RESULTS)/handoff/$(DESIGN_NAME).fast.spef constraints/g1200/func.sdc flow/eco_clock_edits.tcl flow/clock_report.tcl flow/corners.tcl flow/lib.tcl,R15_GATE_SHARE_PS R15_LEAF_REACH_UM R15_ARRIVAL_WINDOW_PS,$(R15_STAMPS)))
+
+$(R15_CLOCK_EDITS): $(R15_STAMPS)/r15_clock_edits.sha256
+	@mkdir -p $(R15_DIR)
+	ECO_START_ODB=$(BASE15_RESULTS)/6_final.odb ECO_SDC=constraints/g1200/func.sdc \
+	  ECO_SPEF_DIR=$(BASE15_RESULTS)/handoff ECO_CLOCK=clk_smp ECO_GATE_SHARE_PS=$(R15_GATE_SHARE_PS) \
+	  ECO_LEAF_REACH_UM=$(R15_LEAF_REACH_UM) ECO_ARRIVAL_WINDOW_PS=$(R15_ARRIVAL_WINDOW_PS) \
+	  ECO_CLOCK_EDITS=$@ $(PNR) -exit flow/eco_clock_edits.tcl > $(R15_DIR)/edits_clock.log 2>&1 \
+	  || { tail -20 $(R15_DIR)/edits_clock.log; exit 1; }
+	@grep -h '^ECO' $(R15_DIR)/edits_clock.log
+
+$(eval $(call stamp,r15_spare,$(BASE15_RESULTS)/6_final.odb $(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS) flow/lib.tcl flow/eco_metal.tcl flow/eco_route.tcl flow/eco_load.tcl scripts/splice_routes.py,$(ROUTE_VARS) R15_ROUTE_LAYERS,$(R15_STAMPS)))
+
+$(R15_ODB): $(R15_STAMPS)/r15_spare.sha256
+	@mkdir -p $(R15_FLOW)/logs
+	ECO_START_ODB=$(BASE15_RESULTS)/6_final.odb ECO_EDITS="$(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS)" RESULTS_DIR=$(R15_FLOW) \
+	  $(PNR) -exit flow/eco_metal.tcl > $(R15_FLOW)/logs/5_eco_edits.log 2>&1 || { tail -20 $(R15_FLOW)/logs/5_eco_edits.log; exit 1; }
+	@grep -h '^STAGE\|^ECO' $(R15_FLOW)/logs/5_eco_edits.log
+	ECO_ROUTE_LAYERS=$(R15_ROUTE_LAYERS) RESULTS_DIR=$(R15_FLOW) $(PNR) -exit flow/eco_route.tcl > $(R15_FLOW)/logs/5_eco_route.log 2>&1 \
+	  || { tail -20 $(R15_FLOW)/logs/5_eco_route.log; exit 1; }
+	@grep -h '^ECO\|DRT-0199' $(R15_FLOW)/logs/5_eco_route.log | tail -3
+	python3 scripts/splice_routes.py $(R15_FLOW)/5_eco_edits.def $(R15_FLOW)/5_eco_scratch.def \
+	  --nets $(R15_FLOW)/eco_nets.txt --branches $(R15_FLOW)/eco_branches.txt --output $(R15_FLOW)/5_eco_spare.def
+	RESULTS_DIR=$(R15_FLOW) $(PNR) -exit flow/eco_load.tcl > $(R15_FLOW)/logs/5_eco_load.log 2>&1 \
+	  || { tail -20 $(R15_FLOW)/logs/5_eco_load.log; exit 1; }
+	@grep -h '^STAGE' $(R15_FLOW)/logs/5_eco_load.log
+endif
+
+r15-src: $(R15_SOURCES)/design.json
+r15-synth: $(R15_SYNTH)
+r15-edits: $(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS)
+r15-layout: $(R15_ODB)
+
+r15-release: $(R15_ODB)
+	$(MAKE) --no-print-directory $(R15_GRADE) ROUTED_ODB=$(R15_ODB) release
+
+r15-own-checks: r15-release
+	$(MAKE) --no-print-directory $(R15_GRADE) ROUTED_ODB=$(R15_ODB) own-checks \
+	  OWN_START_ODB=$(BASE15_RESULTS)/2_scan.odb OWN_CHAINS=$(BASE15_RESULTS)/4_place_chains.txt \
+	  OWN_SPARES=$(BASE15_RESULTS)/4_place_spares.txt
+
+r15-model: $(R15_SOURCES)/design.json
+	cd $(R15_SOURCES)/src && python3 -m pytest -q -p no:cacheprovider model
+	cd $(R15_SOURCES)/src && python3 tests/cases/gen_cases.py --check
+
+# The bench must catch each hand-made mutant of the drop count's clear (tests/cases/drop_clear_*.sed),
+# and release 1.4's DONE hold (tests/cases/done_owed_release_1_4.sed).
+r15-mutants: $(R15_SOURCES)/design.json
+	PERIOD_NS=$(G1200_PERIOD_NS) MUTANTS="$(wildcard tests/cases/drop_clear_*.sed) tests/cases/done_owed_release_1_4.sed" \
+	  scripts/drop_clear_mutants.sh $(R15_SOURCES)/src build/r15_mutants
+
+# The README's picture: release 1.5's routed layout, 640 pixels across.
+.PHONY: r15-picture
+r15-picture: r15-release
+	$(MAKE) --no-print-directory $(R15_GRADE) ROUTED_ODB=$(R15_ODB) $(R15_FLOW)/6_final.png
+	convert $(R15_FLOW)/6_final.png -resize 640x -colors 256 doc/layout_1500.png
+
 # CONTINUOUS INTEGRATION
 # Release 1.4's model tests, the sign-off command's lock, design, bench, mutant and coverage checks,
 # the flow through global placement (spare cells included) with its guard, the placed netlist proved
 # equal to the RTL, the early sign-off of the placed layout, the floorplan check, and the hand-made
 # mutants of the drop count's clear. Every step runs, and the last line counts them.
 CI_STEPS = ci-model ci-signoff g1200-guard g1200-guard-bad g1200-equiv-layout g1200-ci-early \
-  g1200-check-floorplan r14-mutants
+  g1200-check-floorplan r15-mutants
 CI_ONLY = lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-signoff ci-early
@@ -330,12 +436,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-model: r14-model
+ci-model: r15-model
 
 # The grade's bench runs at its own clk_smp period, from its design description.
-ci-signoff: $(R14_SOURCES)/design.json
-	$(MAKE) --no-print-directory GRADE=1200 grade-design
-	signoff run signoff/$(DESIGN_NAME)_1200.toml --only $(CI_ONLY) -j 8 --out build/signoff/ci
+ci-signoff: $(R15_SOURCES)/design.json
+	$(MAKE) --no-print-directory $(R15_GRADE) grade-design
+	signoff run signoff/$(DESIGN_NAME)_r15.toml --only $(CI_ONLY) -j 8 --out build/signoff/ci
 
 ci-early: $(RESULTS_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def -j 8 --out build/signoff/ci-early$(GRADE)

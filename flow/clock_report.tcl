@@ -36,7 +36,9 @@ proc clock_sinks {port} {
           lappend gates [list $name $output]
           set above $output
         }
-        lappend queue [list [[$inst findITerm GCLK] getNet] $above]
+        if {[[$inst findITerm GCLK] getNet] ne "NULL"} {
+          lappend queue [list [[$inst findITerm GCLK] getNet] $above]
+        }
       } elseif {[string match AO22* [$master getName]] && $pin in {A1 B1}} {
         set output "[plain_name $inst]/Y"
         lappend queue [list [[$inst findITerm Y] getNet] $output]
