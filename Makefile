@@ -332,6 +332,8 @@ BASE15_SYNTH := build/g1200/synth/$(DESIGN_TOP).v
 
 R15_LOGIC_EDITS = $(R15_DIR)/edits_logic.txt
 R15_CLOCK_EDITS = $(R15_DIR)/edits_clock.txt
+R15_HOLD_EDITS = $(R15_DIR)/edits_hold.txt
+R15_PASS1 = $(R15_DIR)/pass1
 R15_ODB = $(R15_FLOW)/5_eco_spare.odb
 # The changed clock nets had wires up to M7, the trunk layers; every other net is held.
 R15_ROUTE_LAYERS = M2-M7
@@ -341,6 +343,9 @@ R15_ROUTE_LAYERS = M2-M7
 R15_GATE_SHARE_PS = 35
 R15_LEAF_REACH_UM = 12
 R15_ARRIVAL_WINDOW_PS = 10
+# A scan hop that the leaf moves bring under 8 ps of hold at the fast corner takes a spare buffer;
+# release 1.4's worst hold there was 8.8 ps at sign-off.
+R15_HOLD_MARGIN_PS = 8
 
 .PHONY: r15-src r15-synth r15-edits r15-layout r15-release r15-own-checks r15-model r15-mutants
 
@@ -371,26 +376,51 @@ $(R15_CLOCK_EDITS): $(R15_STAMPS)/r15_clock_edits.sha256
 	  || { tail -20 $(R15_DIR)/edits_clock.log; exit 1; }
 	@grep -h '^ECO' $(R15_DIR)/edits_clock.log
 
-$(eval $(call stamp,r15_spare,$(BASE15_RESULTS)/6_final.odb $(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS) flow/lib.tcl flow/eco_metal.tcl flow/eco_route.tcl flow/eco_load.tcl scripts/splice_routes.py,$(ROUTE_VARS) R15_ROUTE_LAYERS,$(R15_STAMPS)))
+# One pass of the change on the base, in folder $(1) with the edit lists $(2).
+define r15_pass
+	@mkdir -p $(1)/logs
+	ECO_START_ODB=$(BASE15_RESULTS)/6_final.odb ECO_EDITS="$(2)" RESULTS_DIR=$(1) \
+	  $(PNR) -exit flow/eco_metal.tcl > $(1)/logs/5_eco_edits.log 2>&1 || { tail -20 $(1)/logs/5_eco_edits.log; exit 1; }
+	@grep -h '^STAGE\|^ECO' $(1)/logs/5_eco_edits.log
+	ECO_ROUTE_LAYERS=$(R15_ROUTE_LAYERS) RESULTS_DIR=$(1) $(PNR) -exit flow/eco_route.tcl > $(1)/logs/5_eco_route.log 2>&1 \
+	  || { tail -20 $(1)/logs/5_eco_route.log; exit 1; }
+	@grep -h '^ECO\|DRT-0199' $(1)/logs/5_eco_route.log | tail -3
+	python3 scripts/splice_routes.py $(1)/5_eco_edits.def $(1)/5_eco_scratch.def \
+	  --nets $(1)/eco_nets.txt --branches $(1)/eco_branches.txt --output $(1)/5_eco_spare.def
+	RESULTS_DIR=$(1) $(PNR) -exit flow/eco_load.tcl > $(1)/logs/5_eco_load.log 2>&1 \
+	  || { tail -20 $(1)/logs/5_eco_load.log; exit 1; }
+	@grep -h '^STAGE' $(1)/logs/5_eco_load.log
+endef
+
+R15_PASS_FILES = $(BASE15_RESULTS)/6_final.odb flow/lib.tcl flow/eco_metal.tcl flow/eco_route.tcl flow/eco_load.tcl \
+  scripts/splice_routes.py
+
+# First pass: the DONE hold and the leaf moves, to find the scan hops that the moves bring under
+# the hold margin.
+$(eval $(call stamp,r15_pass1,$(R15_PASS_FILES) $(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS),$(ROUTE_VARS) R15_ROUTE_LAYERS,$(R15_STAMPS)))
+
+$(R15_PASS1)/5_eco_spare.odb: $(R15_STAMPS)/r15_pass1.sha256
+	$(call r15_pass,$(R15_PASS1),$(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS))
+
+$(eval $(call stamp,r15_hold_edits,$(R15_PASS1)/5_eco_spare.odb $(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS) $(BASE15_RESULTS)/4_place_spares.txt constraints/g1200/func.sdc flow/eco_hold_edits.tcl flow/corners.tcl flow/lib.tcl,R15_HOLD_MARGIN_PS RCX_RULES,$(R15_STAMPS)))
+
+$(R15_HOLD_EDITS): $(R15_STAMPS)/r15_hold_edits.sha256
+	ECO_ROUTED_ODB=$(R15_PASS1)/5_eco_spare.odb ECO_SDC=constraints/g1200/func.sdc \
+	  ECO_EDITS="$(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS)" ECO_SPARES=$(BASE15_RESULTS)/4_place_spares.txt \
+	  ECO_HOLD_MARGIN_PS=$(R15_HOLD_MARGIN_PS) ECO_HOLD_EDITS=$@ $(PNR) -exit flow/eco_hold_edits.tcl \
+	  > $(R15_DIR)/edits_hold.log 2>&1 || { tail -20 $(R15_DIR)/edits_hold.log; exit 1; }
+	@grep -h '^ECO' $(R15_DIR)/edits_hold.log
+
+# The change itself: all three edit lists on the base.
+$(eval $(call stamp,r15_spare,$(R15_PASS_FILES) $(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS) $(R15_HOLD_EDITS),$(ROUTE_VARS) R15_ROUTE_LAYERS,$(R15_STAMPS)))
 
 $(R15_ODB): $(R15_STAMPS)/r15_spare.sha256
-	@mkdir -p $(R15_FLOW)/logs
-	ECO_START_ODB=$(BASE15_RESULTS)/6_final.odb ECO_EDITS="$(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS)" RESULTS_DIR=$(R15_FLOW) \
-	  $(PNR) -exit flow/eco_metal.tcl > $(R15_FLOW)/logs/5_eco_edits.log 2>&1 || { tail -20 $(R15_FLOW)/logs/5_eco_edits.log; exit 1; }
-	@grep -h '^STAGE\|^ECO' $(R15_FLOW)/logs/5_eco_edits.log
-	ECO_ROUTE_LAYERS=$(R15_ROUTE_LAYERS) RESULTS_DIR=$(R15_FLOW) $(PNR) -exit flow/eco_route.tcl > $(R15_FLOW)/logs/5_eco_route.log 2>&1 \
-	  || { tail -20 $(R15_FLOW)/logs/5_eco_route.log; exit 1; }
-	@grep -h '^ECO\|DRT-0199' $(R15_FLOW)/logs/5_eco_route.log | tail -3
-	python3 scripts/splice_routes.py $(R15_FLOW)/5_eco_edits.def $(R15_FLOW)/5_eco_scratch.def \
-	  --nets $(R15_FLOW)/eco_nets.txt --branches $(R15_FLOW)/eco_branches.txt --output $(R15_FLOW)/5_eco_spare.def
-	RESULTS_DIR=$(R15_FLOW) $(PNR) -exit flow/eco_load.tcl > $(R15_FLOW)/logs/5_eco_load.log 2>&1 \
-	  || { tail -20 $(R15_FLOW)/logs/5_eco_load.log; exit 1; }
-	@grep -h '^STAGE' $(R15_FLOW)/logs/5_eco_load.log
+	$(call r15_pass,$(R15_FLOW),$(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS) $(R15_HOLD_EDITS))
 endif
 
 r15-src: $(R15_SOURCES)/design.json
 r15-synth: $(R15_SYNTH)
-r15-edits: $(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS)
+r15-edits: $(R15_LOGIC_EDITS) $(R15_CLOCK_EDITS) $(R15_HOLD_EDITS)
 r15-layout: $(R15_ODB)
 
 r15-release: $(R15_ODB)
@@ -443,5 +473,5 @@ ci-signoff: $(R15_SOURCES)/design.json
 	$(MAKE) --no-print-directory $(R15_GRADE) grade-design
 	signoff run signoff/$(DESIGN_NAME)_r15.toml --only $(CI_ONLY) -j 8 --out build/signoff/ci
 
-ci-early: $(RESULTS_DIR)/4_place.def
+ci-early: $(RESULTS_DIR)/4_place.def $(DESIGN_FILE)
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def -j 8 --out build/signoff/ci-early$(GRADE)

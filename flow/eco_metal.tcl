@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 # EDIT LIST
 
 # Lines are "net NAME", "connect CELL PIN NET", "disconnect CELL PIN" and
-# "reroute NET", from the edit lists named in ECO_EDITS. A net left with no
-# pin is removed. Cells keep their places and sizes: only
+# "reroute NET", from the edit lists named in ECO_EDITS, split at spaces so
+# that names keep their brackets. A net left with no pin is removed. Cells keep their places and sizes: only
 # connections change.
 set edits {}
 foreach path $::env(ECO_EDITS) {
@@ -38,7 +38,7 @@ proc find_net {name} {
 set kind_of [dict create]
 set gains {}
 foreach edit $edits {
-  lassign $edit kind name
+  lassign [split $edit " "] kind name
   switch $kind {
     net {
       odb::dbNet_create $block $name
@@ -51,7 +51,7 @@ foreach edit $edits {
   }
 }
 foreach edit $edits {
-  lassign $edit kind cell pin net
+  lassign [split $edit " "] kind cell pin net
   switch $kind {
     net - reroute {}
     disconnect {

@@ -2,8 +2,9 @@ include = ["signoff/interleave_cal_1200.limits.toml", "signoff/interleave_cal.co
 design = "build/r15/design.json"
 
 # RELEASE 1.5: A METAL-ONLY CHANGE ON RELEASE 1.4
-# Release 1.4's layout with the DONE hold of eco/release_1_5.patch on its spare cells, and one leaf
-# buffer of the clk_smp tree moved to another copy of its unit gate (make r15-release). The
+# Release 1.4's layout with the DONE hold of eco/release_1_5.patch on its spare cells, three leaf
+# buffers of the clk_smp tree moved to other copies of their unit gate, and two spare buffers on
+# scan hops (make r15-release). The
 # synthesis is that of the patched sources, so equivalence proves the changed layout against the
 # new RTL.
 [files]
@@ -45,7 +46,8 @@ came 4.6 ps earlier; the buffers keep their cells and places"""
 
 # COST OF THE CHANGE
 # No cell is added, removed, resized or moved: three spares (two NAND2 and a NOR2) and three inputs
-# of one OR4 carry the DONE hold, and the clock change moves three buffer inputs.
+# of one OR4 carry the DONE hold, the clock change moves three buffer inputs, and two spare buffers
+# lengthen the two scan hops that the moves brought under the hold margin.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -64,7 +66,8 @@ max = 0
 
 # From the edit lists: the three new nets of the spares, the four unmasked_count outputs that feed
 # them, the three phase decodes that leave the OR4, the cluster's two tie nets, and the three unit
-# gate nets between which three leaf buffers move.
+# gate nets between which three leaf buffers move; then for the two scan hops that take a spare
+# buffer, the two new nets, the two hop nets and the two clusters' tie nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 15
+max = 21
