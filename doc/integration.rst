@@ -52,7 +52,7 @@ Clocks
 ------
 
 - ``clk_smp`` comes from the converter at a twelfth of the sample rate, 1.125 GHz, or 1.2 GHz in the speed grade of
-  releases 1.2 to 1.4 (see `Views`_). ``clk_fab`` comes from the chip PLL at 1.0 GHz, asynchronous to ``clk_smp``.
+  releases 1.2 to 1.5 (see `Views`_). ``clk_fab`` comes from the chip PLL at 1.0 GHz, asynchronous to ``clk_smp``.
   ``scan_clk`` comes from the tester at 100 MHz and is used only in shift.
 - Each fast clock goes through the block's own clock controller, so the chip's test controller needs no per-block gating.
   In capture, drop ``scan_en`` with ``scan_clk`` low and ``test_domain`` set to the domain to be tested. The block then gives
@@ -287,6 +287,7 @@ Release clk_smp   Written by                              Views                 
 1.2     1.2 GHz   ``make g1200-release`` at 11b9a17       ``build/g1200/flow/handoff`` ``doc/pin_table_1200.csv``
 1.3     1.2 GHz   ``make eco13-release`` at 371cb3a       ``build/eco13/flow/handoff`` ``doc/pin_table_1200.csv``
 1.4     1.2 GHz   ``make g1200-release``                  ``build/g1200/flow/handoff`` ``doc/pin_table_1200.csv``
+1.5     1.2 GHz   ``make r15-release``                    ``build/r15/flow/handoff``   ``doc/pin_table_1200.csv``
 ======= ========= ======================================= ============================ ==========================
 
 Release 1.2 is the 1.2 GHz speed grade, the sources of 1.1 laid out again with clk_smp at 833.333 ps in the outline and pin
@@ -296,10 +297,11 @@ table must equal 1.0's in every port's direction, edge, layer, centre and width,
 are written and checked the same way.
 
 Release 1.3 is the grade's base with spare-cell clusters, changed in metal alone so that a STATUS write in idle clears the
-drop count. Release 1.4 is laid out anew from 1.3's sources with the mends of its patch, spare clusters included, and its
-views replace those of every earlier release. The views of 1.0 to 1.3 come only from a checkout of the commit in the
-table. The ports, pins and timing budgets of 1.2 to 1.4 are the same, so a chip that places one needs no change but the
-views; the hand-off constraints of 1.4 add the bounds of ``scan_en`` in capture.
+drop count. Release 1.4 is laid out anew from 1.3's sources with the mends of its patch, spare clusters included.
+Release 1.5 is 1.4 changed in metal alone, and its views replace those of every earlier release; 1.4's are rebuilt as its
+base. The views of 1.0 to 1.3 come only from a checkout of the commit in the table. The ports, pins and timing budgets of
+1.2 to 1.5 are the same, so a chip that places one needs no change but the views; the hand-off constraints of 1.4 and 1.5
+add the bounds of ``scan_en`` in capture.
 
 The Liberty and SPEF of each corner come from a session of their own with only that corner loaded, so every arc carries that
 corner's delays alone. The SRAM macros have only a typical Liberty view, so every figure that rests on them, the block's own
@@ -366,23 +368,23 @@ mode and no others, every input the driving cell and every output the load of th
 `Constraints at the boundary`_ must equal those of the configuration. A line of the constraints that the check cannot read
 fails it.
 
-The views of release 1.4 pass the comparison. The largest differences of the judged arcs were:
+The views of release 1.5 pass the comparison. The largest differences of the judged arcs were:
 
 ====== ========================== ============================ ============================
 Corner Arc                        Largest pessimism (ps)       Largest optimism (ps)
 ====== ========================== ============================ ============================
-slow   setup                      6.575 (``in_valid``)         0.005 (``tap_data[15]``)
-slow   hold                       0.005 (``tap_data[25]``)     0.005 (``tap_data[36]``)
+slow   setup                      6.575 (``in_valid``)         0.005 (``tap_data[32]``)
+slow   hold                       0.005 (``tap_data[69]``)     0.005 (``tap_data[15]``)
 slow   latest clock-to-output     0.556 (``out_data[37]``)     none
-slow   earliest clock-to-output   0.007 (``out_data[45]``)     0.005 (``out_data[17]``)
-slow   latest clock tree          0.005 (clk_smp)              0.005 (clk_fab)
-slow   earliest clock tree        0.003 (clk_fab)              0.001 (clk_smp)
-fast   setup                      1.856 (``in_valid``)         0.005 (``in_data[0]``)
-fast   hold                       0.005 (``tap_data[18]``)     0.005 (``tap_data[1]``)
-fast   latest clock-to-output     0.260 (``out_data[37]``)     none
-fast   earliest clock-to-output   0.028 (``out_data[19]``)     0.005 (``out_data[0]``)
-fast   latest clock tree          0.004 (clk_smp)              0.003 (clk_smp)
-fast   earliest clock tree        0.004 (clk_fab)              0.002 (clk_smp)
+slow   earliest clock-to-output   0.007 (``out_data[45]``)     0.005 (``out_data[8]``)
+slow   latest clock tree          none                         0.005 (clk_fab)
+slow   earliest clock tree        0.005 (clk_smp)              none
+fast   setup                      1.858 (``in_valid``)         0.005 (``in_data[17]``)
+fast   hold                       0.005 (``tap_data[53]``)     0.005 (``tap_data[17]``)
+fast   latest clock-to-output     0.259 (``out_data[37]``)     none
+fast   earliest clock-to-output   0.030 (``out_data[19]``)     0.005 (``out_data[1]``)
+fast   latest clock tree          0.004 (clk_fab)              0.001 (clk_smp)
+fast   earliest clock tree        0.005 (clk_fab)              0.002 (clk_smp)
 ====== ========================== ============================ ============================
 
 The setup arcs of ``in_valid`` and ``out_ready`` are the most pessimistic. Their paths share gates with the nets of

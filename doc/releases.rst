@@ -1,11 +1,40 @@
 Releases
 ========
 
-These are the release notes of ``interleave_cal`` up to release 1.3, newest first, with the targets table as it stood at
-release 1.2; release 1.3's figures stand beside 1.4's in the README. Each release names its commit, its sign-off verdicts
+These are the release notes of ``interleave_cal`` up to release 1.4, newest first, with the targets table as it stood at
+release 1.2; release 1.4's figures stand beside 1.5's in the README. Each release names its commit, its sign-off verdicts
 and what it left open, and is built from its own commit. Release 1.4 laid the 1.2 GHz grade out anew
-from its mended sources, so the layouts of 1.0 to 1.3 and the ECO and metal-only stages behind 1.1 and 1.3 are no longer
-part of the build.
+from its mended sources, so the layouts of 1.0 to 1.3 and the ECO stages behind 1.1 and 1.3 are no longer part of the
+build. Release 1.5 is release 1.4's layout changed in metal, so 1.4's layout is built again as its base.
+
+Release 1.4
+-----------
+
+.. figure:: layout_1400.png
+
+   Release 1.4's routed block (``make r14-picture``, scaled to 640 pixels across).
+
+- Commit ``6ea5cd3``, run 20: SIGNOFF PASS, also with ``--release``. Record: ``runs/13_release_1_4.rst``.
+- Release 1.3's sources with ``eco/release_1_4.patch``, laid out once as the 1.2 GHz grade with its 61 spare clusters.
+  The patch mends four faults that every release up to 1.3 has, each with a bench run that fails on 1.3's RTL:
+  - after a run whose last pass is all masked, the fit solver's ``pass_consumed`` was left high behind the closed gate
+    and counted into the next run, which then sent wrong fits or never ended; a run now ends only once the solver is
+    idle;
+  - a DONE or ABORTED word owed while another waited was lost; a run command now waits while such a word is owed
+    (interface note, Flow control);
+  - status words showed the fields of commands behind their event; each now takes them at its event;
+  - a reply that waited through the last table left before DONE; the end of the last table in the tables phase now
+    keeps the boundary closed until DONE is owed.
+- Constraints: capture times ``scan_en``'s fall to every SE pin, unit gate test enable and synchronizer within three
+  clk_smp periods of the pin, and the reset pins' bound counts without clock latency, as the specification gives it.
+- Setup +32.9 ps (func, capture) and +316 ps (shift), hold +8.8 ps (FF), 60,208 cells, 128.7 mW, static drop 2.36%.
+  The ``clk_smp`` tree at sign-off: controller 91.0 ps (budget 100), trunk 121.3 (120), gate 45.2 (35), leaves 57.0
+  (70), ungated 180.3 (190).
+- Left open: the trunk and gate shares above (one gate, ``unit_gate_copy_43``, drove 23 fF with a leaf 46 um south of
+  it); the flow's repairs do not see the ``scan_en`` fall bound; 3 tracks of global-route overflow after repair; the
+  release 1.2 items; no bench run checks a status word's saturation flags after its event. A reply could still pass
+  DONE where the run's last passes hold only masked slices, since ``done_owed`` was raised in the tables phase alone;
+  release 1.5 mends that and the gate share.
 
 Release 1.3
 -----------

@@ -27,6 +27,9 @@ Run Record                                  Stage        WNS    TNS    Hold   Ov
 18  12_release_1_3, release 371cb3a         sign-off     25.3   0      9.2    1         0     8,843     59,148
 19  13_release_1_4, trial                   sign-off     -181.9 -363.8 8.8    3         0     8,896     60,208
 20  13_release_1_4, release 6ea5cd3         sign-off     32.9   0      8.8    3         0     8,896     60,208
+21  14_release_1_5, leaf moves              sign-off     24.8   0      1.6    3         0     8,896     60,208
+22  14_release_1_5, hold buffers            sign-off     24.7   0      8.0    3         0     8,896     60,208
+23  14_release_1_5, release eac8076         sign-off     24.7   0      8.0    3         0     8,896     60,208
 === ======================================= ============ ====== ====== ====== ========= ===== ========= ================
 
 Synthesis slack is the synthesis tool's estimate with a layout model. Run 4 is the tree before timing repair; hold was then
@@ -61,3 +64,11 @@ and the record, which had 1.3's rows. With one three-period bound from ``scan_en
 passed at +32.9 ps. Run 20 is ``make signoff SIGNOFF_ARGS="--record -j 14"`` from a clean checkout of the release
 ``6ea5cd3``, whose DEF equals run 19's but for its header, with ``--release`` on its build. The overflow is 3 tracks on 3 gcell
 edges of the repaired global route; detailed routing is clean.
+
+Runs 21 to 23 are release 1.5 at 833.333 ps, release 1.4's layout changed in metal alone. Runs 21 and 22 are the sign-off
+command on the main checkout's build: 21 with the DONE hold and the leaf moves alone, which passed every check but the
+record (no row for ``interleave_cal_r15``) and the frozen clock tree (the three moved leaf buffers, excepted after it),
+and read +1.6 ps of hold on one scan hop; 22 with the two hold buffers, which passed every check but the record. Run 23 is
+``make signoff SIGNOFF_ARGS="--record -j 12"`` from a clean checkout of ``eac8076``, which built release 1.4's layout and
+release 1.5 on it, with ``--release`` on its build. The overflow is the base's repaired global route; the change's own
+routing and detailed routing are clean.

@@ -55,3 +55,17 @@ interleave_cal_eco,setup_slack_ns,0.02673
 interleave_cal_eco,synth_cells,48194
 interleave_cal_eco,timed_endpoints,72923
 interleave_cal_eco,wire_length_um,387955
+interleave_cal_r15,bench_cal_cycles,1497
+interleave_cal_r15,cell_area_um2,8895.58
+interleave_cal_r15,core_area_um2,23566.9
+interleave_cal_r15,die_area_um2,24253.7
+interleave_cal_r15,excepted_endpoints,12409
+interleave_cal_r15,exceptions,33
+interleave_cal_r15,hold_slack_ns,0.007972
+interleave_cal_r15,max_delays_ns,3.748
+interleave_cal_r15,period_ns,0.833333
+interleave_cal_r15,power_mw,128.72
+interleave_cal_r15,setup_slack_ns,0.024692
+interleave_cal_r15,synth_cells,49525
+interleave_cal_r15,timed_endpoints,85262
+interleave_cal_r15,wire_length_um,397278
