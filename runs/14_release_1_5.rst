@@ -144,8 +144,10 @@ Left open
 - ``clk_smp`` trunk 121.3 ps (120), as in release 1.4.
 - Setup is +24.7 ps against release 1.4's +32.9 ps, from the later launch under ``unit_gate_branch_3``, and hold at FF
   +8.0 ps against +8.8 ps.
-- The leaf-move rule chose the copy whose net passes nearest each leaf, not the one that costs the least slack; no other
-  choice was tried for ``clkbuf_leaf_0`` and ``clkbuf_leaf_1``.
+- The leaf-move rule chooses the copy whose net passes nearest each leaf. Two hand-written choices were tried after the
+  release run, each through both passes, final stage and own timing: ``clkbuf_leaf_0`` and ``clkbuf_leaf_1`` both on
+  copy 49 gave setup +30.0 ps (own timing, as release 1.4), but leaves 57.6 ps and skew 49.5 ps; ``clkbuf_leaf_1`` alone
+  on copy 49 gave +23.7 ps. Neither was kept, since the first makes the leaves share worse than release 1.4's.
 - The flow times ``scan_en`` against scan_clk alone, so its repairs do not see the fall bound, which sign-off judges.
 - 3 tracks of global-route overflow in the base's repaired global route; detailed routing is clean.
 - As at release 1.2: the fit squares bit 15 mutant, no double-width rule on the M6 and M7 trunks, no timing exception in

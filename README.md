@@ -65,7 +65,8 @@ The IR drop holds only with the chip feeding the M9 straps as the integration no
 - The interface note excepts a run held for a status word from the command latency of Inbound packets.
 - Open, with figure and cause:
   - Setup fell from +32.9 to +24.7 ps, from the later launch under the copy that took two leaves, and hold at FF from
-    +8.8 to +8.0 ps. The rule chose the copy whose net passes nearest each leaf; no choice by slack was tried.
+    +8.8 to +8.0 ps. Putting both leaves on the other copy keeps setup but makes the leaves share 57.6 ps, worse than
+    release 1.4's, so it was not taken.
   - `clk_smp` trunk 121.3 ps (budget 120), as in release 1.4.
   - The flow times `scan_en` against `scan_clk` alone, so its repairs do not see the fall bound; sign-off judges it in
     capture.
